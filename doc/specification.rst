@@ -1,0 +1,478 @@
+===========================================
+Braeburn-LLR specification
+===========================================
+
+1. Design
+=========
+
+Braeburn-LLR is the link-level retry and lane-degrade unit of one switch
+port. It sits between the port's switch buffers on the north side and an
+eight-lane PCS on the south side, and moves one 512-bit flit per 800 MHz
+cycle in each direction at full width, which is 409.6 Gb/s each way.
+
+The transmit path takes payload from the switch, stamps a sequence number,
+a piggybacked acknowledge and a credit count, adds a CRC-32, keeps every
+data flit in a replay buffer until the far end acknowledges it, and cuts
+each flit into 64-bit lane words on the surviving lanes. The receive path
+collects lane words into flits, checks CRC and sequence, acknowledges good
+data or asks for a replay with a NAK, and buffers accepted flits for the
+switch. A lane-degrade controller exchanges lane health with the far end
+and picks the transmit width. Registers are reached over AXI4-Lite.
+
+The block is one flat level, ``braeburn_llr``, on ASAP7 with RVT and LVT
+cells only. The ports and registers are given in the interface
+description, and the physical plan in section 9.
+
+2. Flit format
+==============
+
+Every flit on the lanes has the layout below. Bits 511:448 are produced
+by the unit. The switch supplies the payload only, so bits 511:448 of
+``sw_tx_flit`` are not read. ``sw_rx_flit`` carries a received data flit
+exactly as it arrived on the lanes.
+
+.. table:: Flit fields
+
+   ========  =========  ==================================================
+   Bits      Field      Contents
+   ========  =========  ==================================================
+   447:0     payload    switch data, or control fields (section 2.2)
+   453:448   credit     cumulative count of freed receive entries, in
+                        units of 4, modulo 64
+   455:454   kind       00 idle, 01 data, 10 NAK, 11 control
+   467:456   seq        sequence number of a data flit, else 0
+   479:468   ack        last data sequence number received in order and
+                        intact, 4095 when none has been received
+   511:480   crc        CRC-32 over bits 479:0
+   ========  =========  ==================================================
+
+2.1 CRC
+-------
+
+The CRC uses the polynomial 0x04C11DB7 with the register seeded to all
+ones. Bits 479:0 enter the register most significant bit first, without
+reflection and without a final inversion. The register after bit 0 is the
+CRC field, its bit 31 in flit bit 511. The values below are given for
+testbench self-checks.
+
+.. table:: CRC reference values
+
+   ==========================================  ============
+   Bits 479:0                                  CRC
+   ==========================================  ============
+   all zeros                                   0xEF6EB7DF
+   all ones                                    0x4D70CED0
+   byte i (bits 8i+7:8i) equal to i, i < 60    0x2AF0DC76
+   ==========================================  ============
+
+A flit is intact when its CRC matches and its lane words were well formed
+(section 5.3).
+
+2.2 Control flits
+-----------------
+
+Control flits carry the init exchange and the lane health exchange. Their
+fields lie in the low payload bits, and payload bits 447:32 are zero.
+
+.. table:: Control flit payload
+
+   ======  ========  =====================================================
+   Bits    Field     Meaning
+   ======  ========  =====================================================
+   0       init      this is an init flit (section 3.2)
+   1       seen      init only: the sender has seen the far end's init
+                     and its receive buffer is empty
+   2       report    the flit carries a new health report and asks for an
+                     answer (section 5.4)
+   7:3     (zero)
+   15:8    rx_ok     the sender's receive lane health
+   23:16   tx_mask   the lanes the sender now uses for ordinary flits
+   31:24   echo      the last ``rx_ok`` the sender received from the far
+                     end
+   ======  ========  =====================================================
+
+Idle, NAK and control flits carry seq 0. Every flit, whatever its kind,
+carries the sender's current ack and credit fields, and only intact flits
+are used by the receiver.
+
+3. Link states
+==============
+
+Each end of the link is in one of three states, which the STATUS register
+shows.
+
+.. table:: Link states
+
+   =======  ========================================================
+   State    Transmitted flits
+   =======  ========================================================
+   INIT     init flits only, in the two-lane rotation (section 5.5)
+   UP       data, replay, NAK, control and idle flits
+   DOWN     health reports only, in the two-lane rotation
+   =======  ========================================================
+
+3.1 Sequence state
+------------------
+
+The sender holds ``next_seq`` (the seq of the next new data flit),
+``oldest`` (the oldest unacknowledged seq) and ``far_credits``. The
+receiver holds ``expected`` (the seq it accepts next), ``ack`` (the last
+seq it accepted) and the freed-entry count. Sequence arithmetic is modulo
+4096. At most 128 flits can be unacknowledged, because each unacknowledged
+flit holds one of the 128 far-end credits, so the 256-entry replay buffer
+never overwrites an entry that is still needed.
+
+Clearing the sequence state sets ``next_seq``, ``oldest`` and ``expected``
+to 0, ``ack`` to 4095 (nothing received), ``far_credits`` to 128, the
+last received credit field to 0 and the freed-entry count to 0. It
+discards the replay buffer and adds the number of unacknowledged flits,
+``next_seq - oldest``, to the INIT_DISCARDED counter. Flits waiting in the
+ingress FIFO are kept, because they were never sent.
+
+3.2 Init exchange
+-----------------
+
+A link starts with an init exchange. An end enters INIT and clears its
+sequence state in two cases only:
+
+* when its own ``rst_n`` is released, and
+* when it receives an intact init flit with ``seen`` = 0 while it is UP
+  or DOWN, which shows that the far end has restarted.
+
+An end in INIT sends init flits continuously. An init flit carries
+``seen`` = 1 once the end has received at least one init flit in this
+INIT episode and its receive buffer is empty. Entries that drain to the
+switch during INIT are not counted as freed, because they were received
+before the far end restarted. The buffer contents are kept, and reach the
+switch, so flits that were acknowledged are never lost.
+
+An end leaves INIT for UP when its own ``seen`` condition holds and it
+has received either an init flit with ``seen`` = 1 or any intact non-init
+flit after its first init flit. The second case covers a far end that has
+gone UP and no longer sends init flits. The flit that completes INIT is
+not otherwise used.
+
+In UP and DOWN, an init flit with ``seen`` = 1 is ignored. It can only be
+a late copy from the far end's INIT episode, which ended when the far end
+saw this end's ``seen``. While in INIT, a further init flit never clears
+the state again.
+
+Each init flit carries the sender's ``rx_ok``, so both ends know the
+usable transmit lanes when they enter UP. Init flits carry ack 4095 and
+credit 0.
+
+3.3 Link down and recovery
+--------------------------
+
+An UP end goes DOWN when fewer than two lanes are usable in either
+direction (section 5.1), or when no intact flit has been received for
+4096 cycles. The sequence, acknowledge, credit and replay state is kept.
+While DOWN, the end sends health reports in the two-lane rotation,
+returns no credits to the switch, and still uses the ack and credit
+fields of intact flits.
+
+A DOWN end goes UP when it receives an intact flit and at least two lanes
+are usable in each direction. It then rewinds its transmitter to
+``oldest`` (section 4.3), so every unacknowledged flit is replayed and
+delivered exactly once. An init flit with ``seen`` = 0 takes a DOWN end to
+INIT.
+
+4. Transmit
+===========
+
+4.1 Flit choice
+---------------
+
+One flit is issued in every flit slot, which lasts 8, 4 or 2 lane cycles
+at 8, 4 or 2 lanes. In INIT and DOWN every flit is a control flit. In UP
+the flit is chosen in the priority order below.
+
+.. table:: Transmit priority in UP
+
+   ========  =====================================================
+   Priority  Flit
+   ========  =====================================================
+   1         control flit requested by the degrade controller
+   2         NAK requested by the receive check
+   3         replay of the flit at the replay pointer
+   4         new data flit from the ingress FIFO, if
+             ``far_credits`` > 0 and no replay is in progress
+   5         idle flit
+   ========  =====================================================
+
+A new data flit takes seq ``next_seq``, spends one far-end credit and is
+written to the replay buffer at address ``seq mod 256``. A replayed flit
+keeps its seq and payload, spends no credit, and gets the current ack and
+credit fields and a new CRC. The ERROR_INJECT register inverts CRC bit 0
+of the next data flit sent, new or replayed.
+
+4.2 Acknowledge and credits
+---------------------------
+
+Every intact flit received in UP or DOWN updates the sender. Its ack
+field acknowledges all flits up to and including that seq when it lies in
+the window from ``oldest - 1`` to ``next_seq - 1``, and is ignored
+otherwise, and ``oldest`` becomes ack + 1. Its credit field ``c`` adds
+``4 * ((c - last) mod 64)`` to ``far_credits``, and ``last`` becomes
+``c``.
+
+The receiver counts each receive-buffer entry read out by the switch in
+UP or DOWN. The credit field of every transmitted flit is bits 7:2 of
+that count. Up to three freed entries wait for the next unit of 4. At
+most 128 entries can be freed while the far end sees no intact flit,
+because the far end cannot send more than 128 data flits without a credit
+update, so the 6-bit count in units of 4 never aliases.
+
+4.3 Rewind
+----------
+
+The sender rewinds, setting the replay pointer to ``oldest``, when:
+
+* it receives an intact NAK (after using its ack field),
+* the replay timer expires: the timer counts cycles in UP while flits are
+  unacknowledged and ``oldest`` does not move, and expires at the
+  REPLAY_TIMER value (512 by default, 0 disables it),
+* its transmit lane mask for ordinary flits changes, since flits in
+  flight at a width change are usually lost, and
+* it goes from DOWN to UP.
+
+A rewind with nothing unacknowledged does nothing. A rewind during a
+replay restarts the replay from ``oldest``. A replay ends when the
+replay pointer reaches ``next_seq``. The replay buffer is single-ported,
+so a rewind that meets the write of the last new flit starts one cycle
+later.
+
+5. Lanes
+========
+
+5.1 Lane masks and width
+------------------------
+
+The receive lane health ``rx_ok`` of an end is ``pcs_lane_ok`` with the
+lanes of LANE_DISABLE removed. The end receives only on those lanes, and
+reports them to the far end. The usable transmit lanes are the far end's
+last reported ``rx_ok``, with the lanes of the local LANE_DISABLE removed.
+The transmit width is 8 when all eight are usable, else 4 when four or
+more are usable, else 2 when two or more are. The ordinary lane mask is
+the lowest-numbered usable lanes, as many as the width. With fewer than
+two usable lanes in either direction the link goes DOWN.
+
+5.2 Lane words
+--------------
+
+At width W a flit is sent in 8/W consecutive cycles. Flit bits
+64s+63:64s (slot s, 0 to 7) are sent in word cycle s / W on the active
+lane of rank s mod W, counting active lanes upward from lane 0. Every
+active lane has ``pcs_tx_valid`` high in every word cycle, and
+``pcs_tx_start`` high in the first. Inactive lanes have valid, start and
+data at zero. Flit slots follow each other without gaps, so an active
+transmitter always drives at least two valid lanes. During reset every
+lane is inactive.
+
+The PCS must carry valid and start with each lane word to the far end, in
+its block header. The receiver derives width, lane order and flit
+alignment from these bits alone, so a lost control flit never leaves it at
+the wrong width or phase.
+
+5.3 Receive collection
+----------------------
+
+A receive lane word is taken where ``pcs_rx_valid`` is high and the lane
+is in ``rx_ok``. Cycles in which no word is taken are skipped.
+
+* A cycle whose taken words all have start set, on 2, 4 or 8 lanes, begins
+  a flit of width equal to that lane count, and a flit still being
+  collected is dropped as malformed.
+* A cycle without start continues the flit being collected when it has
+  exactly the same taken lanes. A flit is complete after 8/W word cycles.
+* Any other cycle is malformed. The flit being collected, if any, is
+  dropped and counted as malformed. Words without start while no flit is
+  being collected are dropped without being counted.
+
+A malformed flit counts as a CRC error.
+
+5.4 Health exchange
+-------------------
+
+An end's health report is its ``rx_ok``. When ``rx_ok`` changes in UP,
+the end sends a control flit with ``report`` = 1, and the report is
+pending until a control flit arrives whose ``echo`` equals the current
+``rx_ok``. A pending report is sent again every 64 cycles as a two-lane
+control flit on the next pair of the rotation.
+
+An end that receives a control flit with ``report`` = 1 records the far
+end's ``rx_ok``, chooses its new lane mask, and answers with a control
+flit with ``report`` = 0 sent on the new mask. Every intact control or
+init flit updates the far end's ``rx_ok`` and ``echo`` at the receiver.
+
+A receiver whose flit width changes may send a new NAK, because flits in
+flight at the change are usually lost.
+
+5.5 Two-lane rotation
+---------------------
+
+Init flits, DOWN health reports and repeated reports are sent at width 2,
+each on the next pair of the rotation (0,1), (0,2), ... (0,7), (1,2), ...
+(6,7), which has 28 pairs and then starts again. A lane that has failed in
+one or both directions therefore cannot block the exchange, and an end
+with a dead lane from reset still completes INIT.
+
+6. Receive
+==========
+
+6.1 Check and acknowledge
+-------------------------
+
+An intact data flit received in UP or DOWN is handled by its seq.
+
+.. table:: Receive decision for an intact data flit
+
+   =================================  ======================================
+   Condition                          Action
+   =================================  ======================================
+   seq = expected, buffer not full    accept, expected + 1, ack = seq,
+                                      NAK allowed again
+   seq = expected, buffer full        drop, count a protocol error
+   expected - seq in 1 to 2048        duplicate, drop silently
+   any other seq                      gap, drop, count a sequence error,
+                                      send a NAK if allowed
+   =================================  ======================================
+
+A flit that is not intact counts a CRC error and sends a NAK if allowed,
+in UP only. After a NAK is sent no further NAK is allowed until a flit
+is accepted or the received width changes. A NAK names ``ack``, the last
+good seq, in its ack field. In INIT all data flits are dropped.
+
+6.2 Receive buffer and switch link
+----------------------------------
+
+Accepted flits enter a 128-entry receive buffer, and are sent on
+``sw_rx_flit`` in order, one per cycle at most, while the switch has
+credits. The unit starts with no switch credits after ``rst_n`` and gains
+one for each ``sw_rx_credit`` pulse, up to 255.
+
+7. Pipeline and latency
+=======================
+
+At full width a transmit flit passes the stages below, counted from the
+cycle in which ``sw_tx_valid`` is high at the pins.
+
+.. table:: Transmit pipeline
+
+   =====  ============================================================
+   Cycle  Stage
+   =====  ============================================================
+   0      captured into the ingress FIFO
+   1      framer: flit choice and stamping
+   2      CRC stage A, replay buffer write of a new data flit
+   3      CRC stage B
+   4      lane crossbar into the lane output registers
+   5      first lane word at the pins
+   =====  ============================================================
+
+The acknowledge path is counted from the cycle in which the last lane word
+of a received data flit is at the pins.
+
+.. table:: Acknowledge pipeline
+
+   =====  ============================================================
+   Cycle  Stage
+   =====  ============================================================
+   0      lane input registers
+   1      collection into the assembly register
+   2      CRC check stage A
+   3      CRC check stage B, sequence decision, new ack
+   4      framer stamps the new ack
+   5-7    CRC stages and lane crossbar
+   8      first lane word of the flit carrying the ack at the pins
+   =====  ============================================================
+
+The limits are 7 cycles for the transmit latency and 11 for the
+acknowledge latency. At narrower widths the framer issues one flit every
+8/W cycles and both latencies grow.
+
+Replay data are read from the macros and registered next to them before
+the framer's select, so the replay pointer runs two cycles ahead of the
+framer. New flits wait in the ingress FIFO during a replay.
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks
+----------
+
+The AXI clock ``axi_clk`` is ``clk`` gated by a clock gate whose enable is
+the input ``axi_clk_en``. The port's clock controller drives
+``axi_clk_en`` high in every second ``clk`` cycle, and gates the AXI
+master's clock with the same phase, so both ends share each edge. The
+testbench asserts this phase.
+
+Transfers between ``clk`` and ``axi_clk`` are synchronous and
+single-cycle. An ``axi_clk`` strobe lasts two ``clk`` cycles and is
+turned into a one-cycle ``clk`` pulse in the first of them. A ``clk``
+event for the AXI side is held until the next ``axi_clk`` edge.
+
+8.2 Resets
+----------
+
+Each domain has an active-low asynchronous reset input, ``rst_n`` for
+``clk`` and ``axi_rst_n`` for ``axi_clk``. Both clocks run during reset.
+Each reset is synchronized in both edges by two plain flip-flops in its
+own domain, with no asynchronous clear, so its assertion never disturbs
+the domain that stays live. The synchronized reset acts as a synchronous
+reset on control registers. Datapath registers have no reset. In mode
+shift the synchronized resets are held inactive.
+
+The table below gives the effect of each reset alone and its minimum
+length. The minimum covers the two synchronizer stages and the deepest
+control pipeline that the reset must clear.
+
+.. table:: Resets
+
+   ==============  =========================  ==================================
+   Reset           Minimum length             Effect
+   ==============  =========================  ==================================
+   ``rst_n``       8 ``clk`` cycles           every ``clk`` register: the link
+                                              goes to INIT, FIFO, replay and
+                                              receive buffers are emptied, the
+                                              counters are cleared, no lane is
+                                              active, ``sw_rx_valid`` and
+                                              ``sw_tx_credit`` are low
+   ``axi_rst_n``   8 ``clk`` cycles           the AXI slave drops any access
+                   (4 ``axi_clk`` edges)      and holds its ready and valid
+                                              outputs low, configuration and
+                                              interrupt state return to their
+                                              defaults, ``axi_irq`` is low
+   ==============  =========================  ==================================
+
+During ``rst_n`` alone the AXI side stays live. Reads return the reset
+values of ``clk`` registers, and writes to ERROR_INJECT and to counters
+have no effect. Configuration registers keep their values.
+
+During ``axi_rst_n`` alone the link keeps running. The configuration
+defaults take effect at once, so a LANE_DISABLE that returns to 0 changes
+``rx_ok`` and starts a health report. Counters keep their values.
+
+No port accepts a transfer while the logic behind it is in reset. The
+unit returns one ``sw_tx_credit`` pulse for each of the six FIFO entries
+after ``rst_n``, starting no later than 4 cycles after the reset is
+released. A ``sw_tx_valid`` without a credit is dropped and counted as a
+protocol error.
+
+8.3 Modes
+---------
+
+Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. Mode ``shift``
+holds both at 1, shifts the scan chains at 100 MHz, opens every clock
+gate and holds the synchronized resets inactive. There is no separate
+capture mode.
+
+9. Physical plan
+================
+
+The outline is a 2:1 rectangle with its long edge to the south, toward
+the PCS, sized for 56% utilization of cells and macros over the core.
+The transmit datapath takes the west part and the receive datapath the
+east part, and both cross the short dimension from the lane pins in the
+south to the flit-link pins in the north. The derivation of the sizes and
+the measured figures are in the run records.
