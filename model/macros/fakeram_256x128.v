@@ -1,0 +1,32 @@
+// ============================================================================
+// fakeram_256x128.v : behavioural model of the 256 x 128 SRAM macro
+// ============================================================================
+
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [127:0] rd_out;
+  input      [7:0]   addr_in;
+  input              we_in;
+  input      [127:0] wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [127:0] mem [0:255];
+
+  // read before write
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
