@@ -78,8 +78,11 @@ It starts with none, and the unit returns six credits, one pulse per
 cycle, after ``rst_n``. Each flit taken by the framer frees one FIFO entry
 and returns one credit, except while the link is DOWN, when returns wait.
 A flit presented without a credit is dropped and counted in
-PROTOCOL_ERRORS. The six entries carry full rate for a switch turnaround of
-up to 5 cycles from ``sw_tx_credit`` to ``sw_tx_valid`` at the pins.
+PROTOCOL_ERRORS. A flit presented in cycle 0 returns its credit at the pins
+in cycle 2 when the framer takes it at once. The six entries carry full
+rate when the switch presents the next flit on that credit no later than
+cycle 6, which is 4 cycles after the credit pulse at the pins, or a
+turnaround of 5 cycles counting the pulse's own cycle.
 
 1.2 Switch receive link
 -----------------------

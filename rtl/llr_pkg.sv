@@ -55,4 +55,12 @@ package llr_pkg;
   localparam int HEALTH_RETRY_CYCLES  = 64;
   localparam int LINK_DOWN_CYCLES     = 4096;
 
+  // -------------------------------------------------------- link states --
+  localparam logic [1:0] LINK_INIT = 2'd0;
+  localparam logic [1:0] LINK_UP   = 2'd1;
+  localparam logic [1:0] LINK_DOWN = 2'd2;
+
+  // ------------------------------------------------- control echo field --
+  localparam int CTL_ECHO_LSB   = 24;
+
 endpackage

@@ -32,7 +32,7 @@ module llr_tx_ingress
   logic                  grant;
 
   assign push       = sw_tx_valid & ~no_credit;
-  assign grant      = (owed != 3'd0) && !credit_hold;
+  assign grant      = (owed != 3'd0 || pop) && !credit_hold;
   assign head_valid = count != 3'd0;
 
   always_ff @(posedge clk) begin
@@ -72,6 +72,8 @@ module llr_tx_ingress
   end
 
   // ---------------------------------------------------- credit return --
+  // A pop returns its credit in the same cycle, so the pulse is at the pins
+  // two cycles after the flit and six entries cover the switch turnaround.
   always_ff @(posedge clk) begin
     if (reset) begin
       owed           <= 3'(FIFO_DEPTH);

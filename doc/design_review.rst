@@ -1,0 +1,68 @@
+===========================================
+Braeburn-LLR design review
+===========================================
+
+1. Findings
+===========
+
+The plan was read against the requirements in three independent passes
+(ordinary operation, limits and errors, and budgets), and once more by a
+second review of the plan, each working concrete cases through it. The
+table below keeps each fault that was shown, its severity, the fix that
+the specification now carries, and the test or run that covers it. Test
+names are runs of the top-level testbench (``+test=NAME``), and model
+names are the Murphi models of ``make model``.
+
+.. table:: Review findings
+
+   ====  ==========================================  ========  ====================================  ===================================
+   No.   Failing case                                Severity  Fix                                   Covered by
+   ====  ==========================================  ========  ====================================  ===================================
+   1     A 6-bit credit count in entries wrapped     high      count freed entries in units of 4,    model ``llr_link`` (lane failure);
+         modulo 64 while a lane failure hid every              so 128 entries freed without an       ``degrade`` (round trip of 64
+         intact flit from the far end, losing 64               update never alias                    cycles, traffic both ways)
+         or all credits
+   2     The credit loop, 19 + 2F cycles, and not    high      the supported round trip is stated    ``workload``; ``backpressure`` at
+         the replay buffer sets the round trip.                from the credit loop (2F up to 106    the credit-limited round trip
+         At 2F = 320 ns the link ran at half rate              cycles), the replay buffer has
+                                                               twice that
+   3     No re-initialization after a reset of one   high      init exchange in control flits        model ``llr_link`` (reset of
+         end: the far end dropped new seq 0 as a               (specification section 3.2)           either end); ``reset_link``
+         duplicate and the link hung
+   4     A lane failing in both directions blocked   high      receivers mask lanes with their own   model ``llr_link``; ``degrade``
+         both health reports, and the link                     health, unanswered reports repeat     (one lane failing both ways in a
+         livelocked at 8 lanes                                 on the two-lane rotation, link down   replay)
+                                                               after 4096 cycles without an intact
+                                                               flit
+   5     A 4-entry ingress FIFO gave 4/5 of full     medium    six entries, the credit pulse at the  ``workload`` (flit 4 cycles after
+         rate with one more switch stage                       pins 2 cycles after its flit, and     the credit pulse)
+                                                               the next flit up to 4 cycles after
+                                                               the pulse
+   6     Width and alignment relied on lane          medium    valid and start per lane word, a      ``degrade``, ``dead_lane`` (the
+         valid and start bits that the PHY                     requirement on the PCS in the         testbench PCS model carries them)
+         interface did not name                                integration notes
+   7     Recovery from a lane failure waited for     low       rewind after every transmit width     ``degrade`` (recovery time
+         the replay timer, because one NAK only                change, a new NAK after a receive     measured)
+         was allowed                                           width change
+   8     The receive macros did not fit in two       low       four columns of two in the north 76   trial placement, floorplan check
+         rows of four                                          um of the receive part                in CI
+   9     Figures: the late acknowledge matrix has    low       corrected in the plan                 specification
+         18 inputs, the south edge 1,064 pins
+   10    Init granted 128 credits while the          high      init completes only after the         model ``llr_link``; ``reset_link``
+         surviving end's receive buffer was still              receive buffer has drained, and       (far end reset with the switch
+         full                                                  drained entries are not counted       stalled)
+   11    A cleared ack of 0 acknowledged flit 0      high      ack is 4095 after init                model ``llr_link``; ``errors``
+         before it arrived, and an error on it                                                       (first flit after init damaged)
+         hung the link
+   12    Late init flits cleared a running link,     high      ``seen`` flag; clearing only on       model ``llr_link``
+         and an end could not tell request from                entering INIT, ``seen`` = 1 inits
+         answer                                                ignored when UP
+   13    A lane dead from reset blocked init,        high      init flits carry ``rx_ok`` and are    ``dead_lane``
+         because health reports were refused in                sent on the two-lane rotation
+         INIT
+   14    Link-down recovery discarded flits that     high      link down keeps all state and         model ``llr_link``;
+         neither end had lost                                  replays from ack + 1                  ``link_down``
+   15    An asynchronously asserted reset drove      high      both edges of each reset pass two     ``reset_min`` (each reset alone
+         synchronous reset inputs of the live                  plain flip-flops in their domain      and together, in each cycle of a
+         domain's neighbours                                                                         transfer)
+   ====  ==========================================  ========  ====================================  ===================================
