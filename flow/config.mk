@@ -1,0 +1,55 @@
+# ============================================================================
+# config.mk : ORFS settings for braeburn_llr
+# ============================================================================
+
+# FLOW_BUILD, PROJECT_DIR and FLOW_NETLIST come from flow/flow.mk.
+
+# ------------------------------------------------------------- design --
+export DESIGN_NAME          = braeburn_llr
+export DESIGN_NICKNAME      = braeburn_llr
+export PLATFORM             = asap7
+export PLATFORM_DIR         = $(FLOW_BUILD)/platform/asap7
+export ASAP7_USE_VT         = LVT RVT
+export VERILOG_FILES        = $(FLOW_NETLIST)
+export SDC_FILE             = $(PROJECT_DIR)/constraints/func.sdc
+
+# ------------------------------------------------------------- macros --
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY      = fake.*
+
+# ------------------------------------------------------------ corners --
+export CORNER               = WC
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------- floorplan --
+export CORE_UTILIZATION     = 56
+export CORE_ASPECT_RATIO    = 0.5
+export CORE_MARGIN          = 2.16
+export FOOTPRINT_TCL        = $(PROJECT_DIR)/flow/pins.tcl
+export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export PDN_TCL              = $(PROJECT_DIR)/flow/pdn.tcl
+export MAX_ROUTING_LAYER    = M7
+
+# -------------------------------------------------------------- place --
+export PLACE_DENSITY        = 0.64
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_connect.tcl
+export DONT_BUFFER_PORTS    = 0
+
+# -------------------------------------------------------------- scan --
+export SCAN_CHAINS          = 16
+export SCAN_MAX_LENGTH      = 800
+export SCAN_KEEP_PLAIN      = u_rst_sync.* u_axi_rst_sync.*
+
+# --------------------------------------------------------------- runs --
+export NUM_CORES            = 8
+export SKIP_REPORT_METRICS  = 1

@@ -1,0 +1,163 @@
+# ============================================================================
+# flow.mk : braeburn_llr synthesis, floorplan and placement
+# ============================================================================
+
+FLOW_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR   := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME     ?= /opt/orfs/flow
+PYTHON_EXE    ?= python3
+FLOW_BUILD    ?= $(PROJECT_DIR)/build/flow
+
+# RTL files in design.json's order, else every file of rtl/.
+FLOW_RTL      ?= $(if $(wildcard $(PROJECT_DIR)/design.json),$(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+
+FLOW_PLATFORM := $(FLOW_BUILD)/platform/asap7
+FLOW_STAMPS   := $(FLOW_BUILD)/stamps
+FLOW_SYNTH    := $(FLOW_BUILD)/synth
+FLOW_NETLIST  := $(FLOW_SYNTH)/braeburn_llr.v
+FLOW_RESULTS  := $(FLOW_BUILD)/results/asap7/braeburn_llr/base
+FLOW_REPORTS  := $(FLOW_BUILD)/reports/asap7/braeburn_llr/base
+FLOW_LOGS     := $(FLOW_BUILD)/logs/asap7/braeburn_llr/base
+FLOW_SDC      := $(PROJECT_DIR)/constraints/func.sdc
+
+# ------------------------------------------------------------ settings --
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+FLOW_PERIOD_PS := 1250
+FLOW_GATE_MIN_FLOPS := 16
+FLOW_LIBS = $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*) \
+            $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
+            $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+FLOW_DFF_LIBS = $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) \
+       FLOW_BUILD=$(FLOW_BUILD) PROJECT_DIR=$(PROJECT_DIR) FLOW_NETLIST=$(FLOW_NETLIST) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# A stamp holds the checksum of a stage's inputs and is rewritten only when
+# that changes, so a stage reruns on new content and never on a new date.
+define flow_stamp
+	@mkdir -p $(dir $@)
+	@{ md5sum $(1); echo '$(2)'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: flow-platform synth floorplan place place-report place-congestion flow-checks flow-selftest flow-ci flow-clean FORCE
+FORCE:
+
+# ------------------------------------------------------------ platform --
+$(FLOW_STAMPS)/platform.hash: FORCE
+	$(call flow_stamp,$(FLOW_DIR)/techsetup.tcl,$(FLOW_HOME))
+
+$(FLOW_PLATFORM)/VIEWS: $(FLOW_STAMPS)/platform.hash
+	tclsh $(FLOW_DIR)/techsetup.tcl $(FLOW_HOME)/platforms/asap7 $(FLOW_PLATFORM)
+
+flow-platform: $(FLOW_PLATFORM)/VIEWS
+
+# ----------------------------------------------------------- synthesis --
+$(FLOW_STAMPS)/synth.hash: $(FLOW_PLATFORM)/VIEWS FORCE
+	$(call flow_stamp,$(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/icg_unused.v $(FLOW_PLATFORM)/VIEWS,$(FLOW_RTL) $(FLOW_DONT_USE) $(FLOW_PERIOD_PS) $(FLOW_GATE_MIN_FLOPS))
+
+$(FLOW_NETLIST): $(FLOW_STAMPS)/synth.hash
+	@mkdir -p $(FLOW_SYNTH)
+	TMPDIR=/tmp SYNTH_TOP=braeburn_llr SYNTH_OUT_DIR=$(FLOW_SYNTH) SYNTH_FILES='$(FLOW_RTL)' \
+	SYNTH_LIBS='$(FLOW_LIBS)' SYNTH_DFF_LIBS='$(FLOW_DFF_LIBS)' SYNTH_DONT_USE='$(FLOW_DONT_USE)' \
+	SYNTH_PERIOD_PS=$(FLOW_PERIOD_PS) SYNTH_GATE_MIN_FLOPS=$(FLOW_GATE_MIN_FLOPS) FLOW_HOME=$(FLOW_HOME) \
+	yosys -c $(FLOW_DIR)/synth.tcl > $(FLOW_SYNTH)/synth.log 2>&1 || { tail -20 $(FLOW_SYNTH)/synth.log; rm -f $@; exit 1; }
+	$(PROJECT_DIR)/scripts/slvt_check $@ > $(FLOW_SYNTH)/vt_mix.txt || { cat $(FLOW_SYNTH)/vt_mix.txt; rm -f $@; exit 1; }
+	cat $(FLOW_SYNTH)/vt_mix.txt
+
+synth: $(FLOW_NETLIST)
+
+# ----------------------------------------------------------- floorplan --
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/pins.tcl \
+                   $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan_replace.tcl
+
+$(FLOW_STAMPS)/floorplan.hash: $(FLOW_NETLIST) FORCE
+	$(call flow_stamp,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.hash
+	@mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(PROJECT_DIR)/scripts/slvt_check $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/2_*.odb > $(FLOW_REPORTS)/2_vt_mix.txt \
+	    || { cat $(FLOW_REPORTS)/2_vt_mix.txt; rm -f $@; exit 1; }
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# ----------------------------------------------------------- placement --
+PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_stitch.tcl \
+               $(FLOW_DIR)/place_connect.tcl
+
+$(FLOW_STAMPS)/place.hash: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call flow_stamp,$(PLACE_INPUTS),$(FLOW_DONT_USE))
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.hash
+	$(ORFS) do-place
+	$(PROJECT_DIR)/scripts/slvt_check $(FLOW_RESULTS)/3_*.odb > $(FLOW_REPORTS)/3_vt_mix.txt \
+	    || { cat $(FLOW_REPORTS)/3_vt_mix.txt; rm -f $@; exit 1; }
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+# ------------------------------------------------------------- reports --
+$(FLOW_REPORTS)/place_summary.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/place_report.tcl
+	cd $(FLOW_BUILD) && FLOW_ODB=$< FLOW_SDC=$(FLOW_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	FLOW_REPORT=$@ FLOW_OUTLINES=$(FLOW_REPORTS)/place_outlines.txt \
+	openroad -no_init -no_splash -threads 4 -exit $(FLOW_DIR)/place_report.tcl > $(FLOW_LOGS)/place_report.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/place_report.log; rm -f $@; exit 1; }
+	$(PYTHON_EXE) $(FLOW_DIR)/place_picture.py $(FLOW_REPORTS)/place_outlines.txt $(FLOW_BUILD)/place.png >> $@
+	cat $@
+
+place-report: $(FLOW_REPORTS)/place_summary.txt
+
+# Trial global route for the congestion map; not a stage of the flow.
+place-congestion: $(FLOW_RESULTS)/3_place.odb
+	cd $(FLOW_BUILD) && FLOW_ODB=$< FLOW_SDC=$(FLOW_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	FLOW_CONGESTION=$(FLOW_REPORTS)/place_congestion.rpt \
+	openroad -no_init -no_splash -threads 8 -exit $(FLOW_DIR)/congestion.tcl > $(FLOW_LOGS)/place_congestion.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/place_congestion.log; exit 1; }
+	sed -n '/Final congestion report/,/^Total/p' $(FLOW_LOGS)/place_congestion.log
+	grep -E 'GRT-0096|^(worst slack|tns)' $(FLOW_LOGS)/place_congestion.log
+
+# -------------------------------------------------------------- checks --
+# The gate fails on a database that its session finds broken and on any
+# warning while the SDC is read. signoff's early run then judges the SDC.
+FLOW_SIGNOFF ?= $(PROJECT_DIR)/signoff/braeburn_llr.toml
+
+flow-checks: $(FLOW_RESULTS)/3_place.odb
+	$(PROJECT_DIR)/scripts/floorplan_check $< $(FLOW_DIR)/config.mk
+	cd $(FLOW_BUILD) && FLOW_ODB=$< FLOW_SDC=$(FLOW_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	openroad -no_init -no_splash -threads 4 -exit $(FLOW_DIR)/gates.tcl > $(FLOW_REPORTS)/gates.log 2>&1 \
+	    || { grep 'gates:' $(FLOW_REPORTS)/gates.log | cut -c1-600; exit 1; }
+	@sed -n '/gates: reading/,/gates: sdc read/p' $(FLOW_REPORTS)/gates.log | grep -i 'warning\|error' \
+	    && { echo "flow-checks: FAIL, the SDC does not read clean"; exit 1; } || true
+	@grep 'gates: timing, supply and placement clean' $(FLOW_REPORTS)/gates.log
+	cd $(PROJECT_DIR) && signoff run $(FLOW_SIGNOFF) --early $<
+	@echo "flow-checks: PASS"
+
+# Each own check must fail on its bad case.
+flow-selftest: $(FLOW_RESULTS)/3_place.odb
+	@mkdir -p $(FLOW_BUILD)/cases
+	! $(PROJECT_DIR)/scripts/slvt_check $(PROJECT_DIR)/tests/cases/slvt_cell.v
+	CASE_IN=$< CASE_OUT=$(FLOW_BUILD)/cases/floorplan_bad.odb \
+	openroad -no_init -no_splash -exit $(PROJECT_DIR)/tests/cases/floorplan_bad.tcl > $(FLOW_BUILD)/cases/floorplan_bad.log 2>&1
+	! $(PROJECT_DIR)/scripts/floorplan_check $(FLOW_BUILD)/cases/floorplan_bad.odb $(FLOW_DIR)/config.mk
+	CASE_IN=$< CASE_OUT=$(FLOW_BUILD)/cases/slvt_bad.odb FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -no_splash -exit $(PROJECT_DIR)/tests/cases/slvt_bad.tcl > $(FLOW_BUILD)/cases/slvt_bad.log 2>&1
+	! $(PROJECT_DIR)/scripts/slvt_check $(FLOW_BUILD)/cases/slvt_bad.odb
+	! $(PROJECT_DIR)/scripts/slvt_check $(FLOW_BUILD)/cases/missing.odb
+	CASE_IN=$< CASE_OUT=$(FLOW_BUILD)/cases/gates_bad.odb \
+	openroad -no_init -no_splash -exit $(PROJECT_DIR)/tests/cases/gates_bad.tcl > $(FLOW_BUILD)/cases/gates_bad.log 2>&1
+	! FLOW_ODB=$(FLOW_BUILD)/cases/gates_bad.odb FLOW_SDC=$(FLOW_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	openroad -no_init -no_splash -threads 4 -exit $(FLOW_DIR)/gates.tcl > $(FLOW_BUILD)/cases/gates_bad.out 2>&1
+	grep -q 'register inputs untimed' $(FLOW_BUILD)/cases/gates_bad.out
+	grep -q 'has no supply net' $(FLOW_BUILD)/cases/gates_bad.out
+	@echo "flow-selftest: every bad case failed as it must"
+
+flow-ci: flow-checks flow-selftest place-report
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/synth $(FLOW_BUILD)/results $(FLOW_BUILD)/logs \
+	       $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects

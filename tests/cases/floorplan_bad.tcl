@@ -1,0 +1,26 @@
+# ============================================================================
+# floorplan_bad.tcl : placed database with floorplan faults for floorplan_check
+# ============================================================================
+
+# Usage: CASE_IN=3_place.odb CASE_OUT=bad.odb openroad -exit tests/cases/floorplan_bad.tcl
+# Turns one replay memory to MY, so its pins face east, and moves the first
+# transmit lane pin to the north edge. floorplan_check must report both.
+
+read_db $::env(CASE_IN)
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient MY
+        $inst setPlacementStatus FIRM
+        break
+    }
+}
+
+set die [$block getDieArea]
+set unit [$block getDbUnitsPerMicron]
+place_pin -pin_name {pcs_tx_data[0]} -layer M5 -pin_size {0.024 0.384} -force_to_die_boundary \
+    -location [list [expr {0.012 + 0.048 * 200}] [expr {double([$die yMax]) / $unit}]]
+
+write_db $::env(CASE_OUT)
