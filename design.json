@@ -24,10 +24,14 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "braeburn_llr_tb",
-    "files": ["model/llr_ref_pkg.sv", "model/llr_ref_end.sv", "tb/braeburn_llr_tb.sv"],
+    "files": ["model/llr_ref_pkg.sv", "model/llr_ref_end.sv", "tb/llr_tb_pkg.sv",
+              "tb/llr_tb_channel.sv", "tb/llr_tb_flit_mon.sv", "tb/llr_tb_switch.sv",
+              "tb/braeburn_llr_tb.sv"],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=crc", "+test=degrade", "+test=deadlane",
+                 "+test=linkdown", "+test=resets", "+test=minreset", "+test=axi",
+                 "+test=backpressure"]
   },
   "spec": "doc/specification.rst",
   "model": "model/llr_ref_end.sv",
