@@ -21,7 +21,7 @@ ci:
 	@bash scripts/ci_summary build/ci
 
 ci-function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,goals --out build/signoff/ci-function
 
 bench:
 	signoff run $(SIGNOFF_CFG) --only design,bench --out build/signoff/bench

@@ -91,7 +91,8 @@ fields lie in the low payload bits, and payload bits 447:32 are zero.
                      end
    ======  ========  =====================================================
 
-Idle, NAK and control flits carry seq 0. Every flit, whatever its kind,
+Idle, NAK and control flits carry seq 0, and idle and NAK flits a zero
+payload. Every flit, whatever its kind,
 carries the sender's current ack and credit fields, and only intact flits
 are used by the receiver.
 

@@ -617,6 +617,11 @@ module braeburn_llr_tb;
       if (kind != REF_DATA && seq_of(f) != 12'd0)
         fail($sformatf("flit of kind %0d carries seq %0d", kind, seq_of(f)));
 
+      if ((kind == REF_IDLE || kind == REF_NAK) && f[447:0] != '0)
+        fail($sformatf("flit of kind %0d carries a payload", kind));
+      if (kind == REF_CONTROL && f[447:32] != '0)
+        fail("control flit carries payload bits above its fields");
+
       if (is_init(f)) begin
         if (!dut_in_init)
           dut_enters_init();

@@ -45,7 +45,7 @@ Debian package rumur. `build/` may be a link to a cache folder.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, then the flow through placement with its own checks and the early sign-off run |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and goals checks, then the flow through placement with its own checks and the early sign-off run |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun when its inputs' content changes |
 | `make place-report`, `make place-congestion` | timing, cell counts and picture of the placement, and a trial global route |
