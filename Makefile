@@ -6,7 +6,7 @@ PROJECT_DIR := $(abspath .)
 SIGNOFF_CFG := signoff/braeburn_llr.toml
 
 include flow/flow.mk
--include model/murphi/model.mk
+include model/murphi/model.mk
 
 .PHONY: all ci ci-function bench help
 

@@ -27,7 +27,7 @@ names are the Murphi models of ``make model``.
          At 2F = 320 ns the link ran at half rate              cycles), the replay buffer has
                                                                twice that
    3     No re-initialization after a reset of one   high      init exchange in control flits        model ``llr_link`` (reset of
-         end: the far end dropped new seq 0 as a               (specification section 3.2)           either end); ``reset_link``
+         end: the far end dropped new seq 0 as a               (specification section 3.2)           either end); ``resets``
          duplicate and the link hung
    4     A lane failing in both directions blocked   high      receivers mask lanes with their own   model ``llr_link``; ``degrade``
          both health reports, and the link                     health, unanswered reports repeat     (one lane failing both ways in a
@@ -38,7 +38,7 @@ names are the Murphi models of ``make model``.
          rate with one more switch stage                       pins 2 cycles after its flit, and     the credit pulse)
                                                                the next flit up to 4 cycles after
                                                                the pulse
-   6     Width and alignment relied on lane          medium    valid and start per lane word, a      ``degrade``, ``dead_lane`` (the
+   6     Width and alignment relied on lane          medium    valid and start per lane word, a      ``degrade``, ``deadlane`` (the
          valid and start bits that the PHY                     requirement on the PCS in the         testbench PCS model carries them)
          interface did not name                                integration notes
    7     Recovery from a lane failure waited for     low       rewind after every transmit width     ``degrade`` (recovery time
@@ -48,21 +48,29 @@ names are the Murphi models of ``make model``.
          rows of four                                          um of the receive part                in CI
    9     Figures: the late acknowledge matrix has    low       corrected in the plan                 specification
          18 inputs, the south edge 1,064 pins
-   10    Init granted 128 credits while the          high      init completes only after the         model ``llr_link``; ``reset_link``
+   10    Init granted 128 credits while the          high      init completes only after the         model ``llr_link``; ``resets``
          surviving end's receive buffer was still              receive buffer has drained, and       (far end reset with the switch
          full                                                  drained entries are not counted       stalled)
-   11    A cleared ack of 0 acknowledged flit 0      high      ack is 4095 after init                model ``llr_link``; ``errors``
+   11    A cleared ack of 0 acknowledged flit 0      high      ack is 4095 after init                model ``llr_link``; ``crc``
          before it arrived, and an error on it                                                       (first flit after init damaged)
          hung the link
    12    Late init flits cleared a running link,     high      ``seen`` flag; clearing only on       model ``llr_link``
          and an end could not tell request from                entering INIT, ``seen`` = 1 inits
          answer                                                ignored when UP
-   13    A lane dead from reset blocked init,        high      init flits carry ``rx_ok`` and are    ``dead_lane``
+   13    A lane dead from reset blocked init,        high      init flits carry ``rx_ok`` and are    ``deadlane``
          because health reports were refused in                sent on the two-lane rotation
          INIT
    14    Link-down recovery discarded flits that     high      link down keeps all state and         model ``llr_link``;
-         neither end had lost                                  replays from ack + 1                  ``link_down``
-   15    An asynchronously asserted reset drove      high      both edges of each reset pass two     ``reset_min`` (each reset alone
+         neither end had lost                                  replays from ack + 1                  ``linkdown``
+   15    An asynchronously asserted reset drove      high      both edges of each reset pass two     ``minreset`` (each reset alone
          synchronous reset inputs of the live                  plain flip-flops in their domain      and together, in each cycle of a
          domain's neighbours                                                                         transfer)
+   16    A late init flit with ``seen`` = 1,        high      proposed: a reset end drops every     model ``llr_link``; open, not in
+         still in flight from the last INIT,                   received flit for a guard time        the RTL
+         completes the INIT of a newly reset end,              longer than the round trip
+         which goes UP with cleared state while
+         the far end keeps its own
+   17    A replay that ended when its pointer       medium    the replay ends at the framer, and    model ``llr_tx_pipe``; ``crc``,
+         reached ``next_seq`` let a new flit                   untaken read data are held            ``degrade``
+         overtake its last read
    ====  ==========================================  ========  ====================================  ===================================

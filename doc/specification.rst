@@ -242,6 +242,11 @@ replay restarts the replay from ``oldest``. A replay ends when the
 replay pointer reaches ``next_seq``. The replay buffer is single-ported,
 so a rewind that meets the write of the last new flit starts one cycle
 later.
+A replay ends when the framer has issued the flit before ``next_seq``,
+not when the replay pointer reaches it, and replay data that the framer
+does not take in its slot are held in the read register. New flits wait
+until the replay has ended, so they never overtake it. A rewind discards
+the replay read in flight and the contents of the read register.
 
 5. Lanes
 ========
@@ -477,3 +482,43 @@ The transmit datapath takes the west part and the receive datapath the
 east part, and both cross the short dimension from the lane pins in the
 south to the flit-link pins in the north. The derivation of the sizes and
 the measured figures are in the run records.
+
+10. Protocol models
+===================
+
+The retry, credit, init and width-change rules are checked by two Murphi
+models, run by ``make model`` outside CI. ``llr_link`` is a message model
+of two ends with a lossy, in-order channel each way, at two credits, a
+sequence space of four and a replay buffer of four, with one reset or lane
+event. ``llr_tx_pipe`` models the framer and the replay read pipeline cycle
+by cycle at six credits. ``make model-proposed`` runs both with the rule
+options that their counterexamples call for.
+
+.. table:: Model results
+
+   ==============  =============================  ==============================
+   Model           Rules as in sections 3 and 4   With the proposed options
+   ==============  =============================  ==============================
+   llr_link        credit conservation fails      passes, 3,742,255 states in
+                   after 23,403 states            221 s
+   llr_tx_pipe     a new flit overtakes a replay  passes, 62,424 states in 29 s
+                   after 203 states
+   ==============  =============================  ==============================
+
+The pipeline counterexample ends a replay when the pointer reaches
+``next_seq`` while its last read is still in flight, so a new flit is
+issued ahead of it. The rule in section 4.3 now ends the replay at the
+framer and holds untaken read data, which the RTL does.
+
+The message counterexample is open. End B is UP, and an init flit with
+``seen`` = 1 from the INIT episode that just ended is still in flight when
+end A is reset. A enters INIT, receives that flit, and goes UP at once
+with cleared state, while B keeps its sequence and credit state. The
+proposed rule drops every received flit at a reset end for a guard time
+longer than the link's round trip, so that no flit from before the reset
+can complete its INIT. The RTL does not implement it yet.
+
+The models are small. The message model carries data in one direction
+only, one disruption a run (two resets were checked once outside make),
+credits of 2 in units of 2, and nondeterministic timers. The pipeline
+model leaves out CRC stage B, the lane crossbar and real credit counts.

@@ -1,0 +1,57 @@
+# ============================================================================
+# model.mk : protocol model checks with rumur
+# ============================================================================
+
+MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MODEL_BUILD   ?= build/model
+MODEL_NAMES   := llr_link llr_tx_pipe
+MODEL_THREADS ?= 4
+MODEL_SECONDS ?= 300
+MODEL_KBYTES  ?= 8000000
+RUMUR         ?= rumur
+MODEL_CC      ?= cc
+
+.PHONY: model model-proposed
+
+# ------------------------------------------------------------- check loop --
+# $(1) is the suffix of the generated files, $(2) a sed script applied to
+# each model. A verifier passes only when it exits 0 and prints its own
+# "No error found" line, so a crash, a time-out or a truncated log fails.
+# The address-space limit keeps a runaway state space off the shared host.
+
+define model_check
+	@mkdir -p $(MODEL_BUILD)
+	@status=0; \
+	for name in $(MODEL_NAMES); do \
+	  base=$(MODEL_BUILD)/$${name}$(1); \
+	  sed -e '$(2)' $(MODEL_DIR)/$$name.m > $$base.m \
+	  && $(RUMUR) --quiet --threads $(MODEL_THREADS) --output $$base.c $$base.m \
+	  && $(MODEL_CC) -O2 -mcx16 -o $$base $$base.c -lpthread; \
+	  if [ $$? -ne 0 ]; then \
+	    echo "MODEL $${name}$(1): FAIL (generation or compile)"; status=1; continue; \
+	  fi; \
+	  ( ulimit -v $(MODEL_KBYTES); timeout $(MODEL_SECONDS) $$base ) > $$base.log 2>&1; \
+	  rc=$$?; \
+	  summary=$$(grep -E '[0-9]+ states, [0-9]+ rules fired' $$base.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  if [ $$rc -eq 0 ] && grep -q 'No error found' $$base.log; then \
+	    echo "MODEL $${name}$(1): PASS $$summary"; \
+	  else \
+	    if [ $$rc -eq 124 ]; then why="did not finish in $(MODEL_SECONDS) s"; \
+	    else why=$$(grep -m1 -A2 'error trace for' $$base.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	      [ -n "$$why" ] || why=$$(grep -m1 -E 'violated|not hit' $$base.log | sed 's/^[[:space:]]*//'); fi; \
+	    echo "MODEL $${name}$(1): FAIL $$why $$summary (log $$base.log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+endef
+
+# ---------------------------------------------------------------- targets --
+# model checks the rules as the specification states them. model-proposed
+# switches on every rule option, which are the proposed rule changes.
+
+model:
+	$(call model_check,,)
+
+model-proposed:
+	$(call model_check,_proposed,s/^\(  [A-Z_]* *: *\)false;$$/\1true;/)
