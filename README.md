@@ -15,9 +15,9 @@ LVT cells only, with four 256x128 and eight 128x64 memory macros.
 
 The design is not signed off. The RTL, testbench, constraints and flow
 through global placement exist; clock tree, routing, GDS and the whole
-sign-off run are open. Figures below are from run trial-1 on commit
-f30f349 (placement) and from the testbench on the RTL of the commit that
-carries this README, unless a row says otherwise.
+sign-off run are open. Each figure below names its run and commit. The
+RTL has not changed since commit 58fb332, so the placement of run trial-1
+(commit f30f349) is of the current RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -29,9 +29,9 @@ carries this README, unless a row says otherwise.
 | SLVT cells | none | none, LVT 56.5% and RVT 43.5% of area | run trial-1 |
 | Scan | at most 800 flops a chain | 16 chains of at most 509 | run trial-1 |
 | Global route overflow | none | 0, M3 at 41% | run trial-1 |
-| Transmit throughput | 409.6 Gb/s | see the bench row below | testbench |
-| Transmit latency | at most 7 cycles | 5 by design | specification section 7 |
-| Acknowledge latency | at most 11 cycles | 8 by design | specification section 7 |
+| Throughput, each way | 409.6 Gb/s | 409.6 transmit, 409.6 receive | bench `+test=workload`, commit 6463d17 |
+| Transmit latency | at most 7 cycles | 5 | bench `+test=workload`, commit 6463d17 |
+| Acknowledge latency | at most 11 cycles | 8 | bench `+test=workload`, commit 6463d17 |
 | Static IR drop | at most 3% per rail | not run | open |
 | DRC, LVS | clean | not run | open |
 
@@ -61,5 +61,18 @@ notes and the design review table are in `doc/`. Run records are in
 
 - Clock tree, routing, fill, GDS and the hand-off views are not built.
 - The whole sign-off run (`signoff run signoff/braeburn_llr.toml`) has not
-  been made; timing, layout, power, IR, DRC and LVS are open.
-- Coverage, mutants and gate-level simulation are not yet in CI.
+  been made; timing at the fast corner and in mode shift, layout, power,
+  IR, DRC and LVS are open.
+- Coverage and gate-level simulation are not yet in CI. The mutant run
+  caught 27 of 30 and 20 of 20 in control logic; two survivors still need
+  better tests (the reset value of `check_malformed` in the receive check,
+  and one address bit of the CSR counter writes).
+- `make model` fails on one open protocol case: a late init flit with
+  `seen` set can complete the INIT of a newly reset end (specification
+  section 10). The proposed guard time after reset passes the model but is
+  not in the RTL.
+- The RTL's assertions use the synchronized reset in `disable iff`, so they
+  can fire in a simulation that starts from random register values before
+  the first reset.
+- The scan chains mix `clk` and `axi_clk` flops without lockup latches;
+  hold repair after the clock tree must cover them.
