@@ -17,7 +17,7 @@ MODEL_CC      ?= cc
 # $(1) is the suffix of the generated files, $(2) a sed script applied to
 # each model. A verifier passes only when it exits 0 and prints its own
 # "No error found" line, so a crash, a time-out or a truncated log fails.
-# The address-space limit keeps a runaway state space off the shared host.
+# The address-space limit keeps a runaway state space within the machine's memory.
 
 define model_check
 	@mkdir -p $(MODEL_BUILD)
