@@ -69,7 +69,7 @@ package llr_ref_pkg;
   endfunction
 
   function automatic logic is_init(flit_t f);
-    return f[455:454] == REF_CONTROL && f[0];
+    return kind_of(f) == REF_CONTROL && f[0];
   endfunction
 
   function automatic logic seen_of(flit_t f);
