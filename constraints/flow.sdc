@@ -16,3 +16,10 @@ unset_case_analysis [get_ports scan_en]
 # period is left out of the flow, so that placement and repair do not treat
 # its buffer tree as critical. Its hold is still repaired.
 set_false_path -setup -from [get_ports scan_en]
+
+# ========================================================== AXI4-Lite ==
+# Mode shift times every port against clk, the AXI inputs too, where mode
+# func times them against axi_clk. Their hold window from the clk mean is
+# added here, so that hold repair covers both modes: in pass-2, without
+# it, shift missed hold by 99.3 ps at these inputs.
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $axi_inputs

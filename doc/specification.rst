@@ -516,6 +516,15 @@ the point where it branched off, which brings ``axi_clk`` to within about
 since gates nested behind the AXI gate formed a second level that the
 builder balanced 150 ps apart from the other ``axi_clk`` registers.
 
+The builder balances the gated branches against the free tree only
+coarsely: in pass-2 whole gated branches arrived 40 to 85 ps before the
+free tree's registers, and a few registers hung on nets two levels below
+a gate. Once the tree stands, the flow delays each gate whose registers
+arrive before the free tree's mean with buffers on the gate's clock pin,
+then each leaf net still more than 20 ps early with a buffer between its
+driver and its registers. The ``axi_clk`` branch, which is later, is
+left alone.
+
 10. Protocol models
 ===================
 

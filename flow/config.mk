@@ -45,10 +45,13 @@ export PLACE_DENSITY        = 0.64
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_connect.tcl
 export DONT_BUFFER_PORTS    = 0
+# Repeater pitch on port nets held constant (static_nets.tcl).
+export STATIC_REPEATER_PITCH_UM = 60
 
-# Repair leaves a tenth of each slew and load limit spare, because the
-# extracted wires came out up to 3% slower than the estimates.
-export SLEW_MARGIN          = 10
+# Repair leaves a fifth of each slew limit and a tenth of each load limit
+# spare. With a tenth, one 96-load net that repair took for 288 ps came
+# out at 352 ps against the limit of 320 (sign-off run of pass-2).
+export SLEW_MARGIN          = 20
 export CAP_MARGIN           = 10
 
 # -------------------------------------------------------------- scan --

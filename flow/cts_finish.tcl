@@ -110,6 +110,12 @@ estimate_parasitics -placement
 utl::info FLW 956 [format "CTS: AXI gate on %s, %d chain buffers removed; axi_clk registers %.0f ps, clk registers %.0f ps, AXI gate %.0f ps" \
     [$net getName] [expr {[llength $chain] / 2}] [cts_mean $axi_regs] [cts_mean $clk_regs] [cts_arrival u_axi_clock_gate.u_icg/CLK]]
 
+# ------------------------------------------------------- tree balance --
+# Early gated branches and leaves get delay buffers (clock_balance.tcl),
+# ahead of the wiring rule so that their nets get it too.
+source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
+clock_balance [$::cts_block findNet clk] [list [$axi_gate getName]]
+
 # ------------------------------------------------- clock wiring rule --
 # Clock nets route at double spacing on M5 to M7. Their width stays the
 # layers' own, since the width tables of M4 to M7 allow only the minimum
@@ -128,11 +134,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ------------------------------------------------------------ repair --
-# Hold is repaired to 5 ps here and to the flow's full margin after global
-# routing, where the parasitics are nearer the routed ones. Every scan
-# path runs from QN straight to SI, so hold buffers can pass the default
-# limit of a fifth of the instances.
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 5 \
+# Hold is repaired to 15 ps here, 5 ps over the flow's margin, since the
+# global-route estimate reads hold lower and each buffer added after global
+# routing costs far more time (pass-2: 4,822 buffers there took 22
+# minutes). Every scan path runs from QN straight to SI, so hold buffers can
+# pass the default limit of a fifth of the instances.
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 15 \
     -repair_tns $::env(TNS_END_PERCENT) -max_buffer_percent 40 -verbose
 detailed_placement
 check_placement -verbose

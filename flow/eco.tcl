@@ -1,12 +1,18 @@
 # ============================================================================
-# eco.tcl : hold and slew repair on the routed database
+# eco.tcl : hold, slew and load repair on the routed database
 # ============================================================================
 
+# Times the routed database on its extracted parasitics (eco_extract.tcl)
+# at SS and FF, repairs slew, load and hold there, and routes again only
+# the nets whose cells were added, resized or moved. Every cell that was
+# there before stays locked while the new ones are legalised, so that no
+# other cell moves; the first version of this stage let the legaliser move
+# cells on 12,074 nets, and global routing then stopped with congestion.
+
 set platform $::env(ECO_PLATFORM)
-set results  $::env(ECO_RESULTS)
 set libs     $platform/lib/NLDM
 
-read_db $results/5_route.odb
+read_db $::env(ECO_ODB)
 
 # ------------------------------------------------------------- corners --
 define_corners slow fast
@@ -17,36 +23,67 @@ foreach {corner tag} {slow SS fast FF} {
     read_liberty -corner $corner $libs/fakeram_256x128.lib
     read_liberty -corner $corner $libs/fakeregfile_128x64.lib
 }
+
+# ---------------------------------------------------------- parasitics --
+# Nets that repair changes are estimated from placement with the
+# platform's wire values; all others keep their extracted parasitics.
+source $platform/setRC.tcl
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 
-# ---------------------------------------------------------- parasitics --
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -violators
+utl::info FLW 963 [format "ECO before: setup %.1f ps, hold %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+report_check_types -max_slew -max_capacitance -violators
 
 # ------------------------------------------------------------- repair --
 # Every cell is noted first, so that the nets of new, moved and resized
 # cells can be routed again.
 set eco_block [ord::get_db_block]
 set before [dict create]
+set nets_of [dict create]
 foreach inst [$eco_block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    set names {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend names [[$iterm getNet] getName]
+        }
+    }
+    dict set nets_of [$inst getName] $names
 }
 
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 -verbose
+
+# Only cells that are new or have a new master may move.
+set locked {}
+foreach inst [$eco_block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 
 set touched [dict create]
+set added 0
 foreach inst [$eco_block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -56,14 +93,26 @@ foreach inst [$eco_block getInsts] {
         }
     }
 }
+# Nets of cells that repair removed have lost a pin.
+dict for {name place} $before {
+    if {[$eco_block findInst $name] eq "NULL"} {
+        foreach net_name [dict get $nets_of $name] {
+            set net [$eco_block findNet $net_name]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched $net_name $net
+            }
+        }
+    }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 961 "ECO: [dict size $touched] nets to route again."
-global_route -end_incremental
+utl::info FLW 961 "ECO: $added cells added, [dict size $touched] nets to route again"
+# Congestion left by the full route is the detailed router's to settle.
+global_route -end_incremental -allow_congestion
 
 # -------------------------------------------------------------- route --
 detailed_route -output_drc $::env(ECO_REPORTS)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64
@@ -71,4 +120,4 @@ filler_placement $::env(ECO_FILL_CELLS)
 check_placement
 global_connect
 
-write_db $results/5_4_eco.odb
+write_db $::env(ECO_OUT)

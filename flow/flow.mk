@@ -98,6 +98,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # ----------------------------------------------------------- placement --
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_stitch.tcl \
+               $(FLOW_DIR)/static_nets.tcl \
                $(FLOW_DIR)/place_connect.tcl
 
 $(FLOW_STAMPS)/place.hash: $(FLOW_RESULTS)/2_floorplan.odb FORCE
@@ -112,7 +113,8 @@ place: $(FLOW_RESULTS)/3_place.odb
 
 # ---------------------------------------------------------- clock tree --
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/config_route.mk $(FLOW_DIR)/cts_prepare.tcl \
-             $(FLOW_DIR)/cts_finish.tcl $(FLOW_IMPL_SDC) $(FLOW_SDC)
+             $(FLOW_DIR)/cts_finish.tcl $(FLOW_DIR)/clock_balance.tcl \
+             $(FLOW_IMPL_SDC) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/cts.hash: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call flow_stamp,$(CTS_INPUTS),$(FLOW_DONT_USE))
@@ -142,32 +144,45 @@ grt-picture: $(FLOW_BUILD)/congestion.png
 $(FLOW_STAMPS)/route.hash: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call flow_stamp,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/config_route.mk,$(FLOW_DONT_USE))
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.hash
-	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
 
 # -------------------------------------------------- routed-database ECO --
-# Hold and slew repair on extracted parasitics at SS and FF, with shift
-# mode's hold windows added, then routing of the touched nets only. Not yet
-# part of the chain to GDS: its first run moved cells on 12,074 nets and
-# stopped in global routing (run record of the first full pass).
-ECO_SDC    := $(PROJECT_DIR)/constraints/eco.sdc
-ECO_INPUTS  = $(FLOW_RESULTS)/5_route.odb $(FLOW_DIR)/eco.tcl $(ECO_SDC) $(FLOW_IMPL_SDC) $(FLOW_SDC)
+# Slew, load and hold repair on the routed database's extracted parasitics
+# at SS and FF, then routing of the touched nets only (eco.tcl). Each
+# extraction runs in a session of its own (eco_extract.tcl), which also
+# lists the worst paths before and after. The result is 5_route.odb.
+ECO_INPUTS  = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl \
+              $(FLOW_IMPL_SDC) $(FLOW_SDC)
 ECO_HOLD_MARGIN := 5
+ECO_SLEW_MARGIN := 10
 ECO_FILL_CELLS  := $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                    $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+ECO_ENV = ECO_PLATFORM=$(FLOW_PLATFORM) ECO_SDC=$(FLOW_IMPL_SDC) ECO_REPORTS=$(FLOW_REPORTS) \
+          ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_FILL_CELLS='$(ECO_FILL_CELLS)'
+ECO_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -exit
 
-$(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/5_route.odb FORCE
-	$(call flow_stamp,$(ECO_INPUTS),$(ECO_HOLD_MARGIN))
+$(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
+	$(call flow_stamp,$(ECO_INPUTS),$(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_FILL_CELLS))
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash
-	cd $(FLOW_BUILD) && ECO_PLATFORM=$(FLOW_PLATFORM) ECO_RESULTS=$(FLOW_RESULTS) ECO_REPORTS=$(FLOW_REPORTS) \
-	ECO_SDC=$(ECO_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
-	openroad -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -exit $(FLOW_DIR)/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/5_4_eco.log; rm -f $@; exit 1; }
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash
+	rm -f $@
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_in.spef \
+	ECO_REPORT=$(FLOW_REPORTS)/5_4_eco_before.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_eco_extract.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_eco_extract.log; exit 1; }
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_in.spef \
+	ECO_OUT=$(FLOW_RESULTS)/5_4_eco.odb $(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_eco.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_out.spef \
+	ECO_REPORT=$(FLOW_REPORTS)/5_4_eco_after.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_eco_check.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_eco_check.log; exit 1; }
+	$(PROJECT_DIR)/scripts/slvt_check $(FLOW_RESULTS)/5_4_eco.odb > $(FLOW_REPORTS)/5_vt_mix.txt \
+	    || { cat $(FLOW_REPORTS)/5_vt_mix.txt; exit 1; }
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 
-eco: $(FLOW_RESULTS)/5_4_eco.odb
+eco: $(FLOW_RESULTS)/5_route.odb
 
 # ------------------------------------------------------- final database --
 $(FLOW_STAMPS)/final.hash: $(FLOW_RESULTS)/5_route.odb FORCE

@@ -5,7 +5,6 @@
 set ::stitch_block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set max_length  $::env(SCAN_MAX_LENGTH)
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 # --------------------------------------------------------- scan flops --
 set flops {}
@@ -55,13 +54,18 @@ proc scan_input_net {chain near} {
             return [[$inst findITerm Y] getNet]
         }
     }
-    set buffer [odb::dbInst_create $::stitch_block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$chain]
-    set out [odb::dbNet_create $::stitch_block scan_in_buffered_$chain]
+    set buffer [scan_buffer scan_in_buffer_$chain scan_in_buffered_$chain $near]
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
+    return [[$buffer findITerm Y] getNet]
+}
+
+# Makes a placed port buffer with a new net on its output.
+proc scan_buffer {name net_name near} {
+    set buffer [odb::dbInst_create $::stitch_block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    [$buffer findITerm Y] connect [odb::dbNet_create $::stitch_block $net_name]
     $buffer setLocation {*}$near
     $buffer setPlacementStatus PLACED
-    return $out
+    return $buffer
 }
 
 # Frees the output port from its tie. Returns the input pin of the port's
@@ -86,12 +90,8 @@ proc scan_output_pin {chain near} {
         if {[string match TIE* $master]} {
             $bterm disconnect
             scan_drop_tie $net
-            set buffer [odb::dbInst_create $::stitch_block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
-            set out [odb::dbNet_create $::stitch_block scan_out_$chain]
-            [$buffer findITerm Y] connect $out
-            $bterm connect $out
-            $buffer setLocation {*}$near
-            $buffer setPlacementStatus PLACED
+            set buffer [scan_buffer scan_out_buffer_$chain scan_out_$chain $near]
+            $bterm connect [[$buffer findITerm Y] getNet]
             return [$buffer findITerm A]
         }
     }
@@ -137,3 +137,7 @@ foreach members $chains {
 }
 close $report
 utl::info FLW 915 "Scan: $total flops stitched into $chain_count chains of at most $length."
+
+# ------------------------------------------------------- static nets --
+# Repeaters on the scan_mode net, which repair skips (static_nets.tcl).
+source [file join [file dirname [file normalize [info script]]] static_nets.tcl]

@@ -1,0 +1,176 @@
+# ============================================================================
+# clock_balance.tcl : delay the early branches and leaves of the built tree
+# ============================================================================
+
+# The tree builder balances gated branches against the free tree only
+# coarsely. In pass-2 the free tree's registers came 24 ps after the clk
+# mean and whole gated branches up to 40 ps before it (placement
+# estimates), and a few registers hung on nets two levels below a gate.
+# Two port registers then stood 80 ps from the mean against sign-off's
+# 62.5 (clock report of run pass-2). Delay buffers close that gap:
+#
+#   1. In front of each clock gate whose registers arrive before the free
+#      tree's mean, buffers on the gate's clock pin, one a round.
+#   2. On each leaf net whose registers still arrive more than the leaf
+#      tolerance before that target, a buffer between the leaf's driver and
+#      its registers, one a round. The target stays where step 1 left it.
+#
+# The AXI gate's branch, which is later than the free tree, is left alone.
+# Arrivals are the late ones at the slow corner on placement parasitics,
+# clock wires estimated on M5 (cts_prepare.tcl). Routed, the free tree
+# came out 14 ps later against the gated branches than estimated (pass-2,
+# signoff's parasitics), so the target lies that much after the free
+# tree's estimated mean.
+#
+# Needs cts_walk, cts_arrival and cts_mean from cts_finish.tcl.
+
+set ::cb_offset      $::env(CTS_BALANCE_OFFSET_PS)
+set ::cb_tolerance   $::env(CTS_BALANCE_LEAF_PS)
+set ::cb_gate_cell   BUFx4_ASAP7_75t_L
+set ::cb_leaf_cell   BUFx8_ASAP7_75t_L
+set ::cb_rounds      6
+set ::cb_count       0
+
+# Inserts one buffer in front of the given load pins of a clock net, at
+# the loads' centre, and marks its output net as a clock net.
+proc cb_insert {cell pins} {
+    set xs 0
+    set ys 0
+    set iterms {}
+    foreach pin $pins {
+        lassign [split $pin /] inst_name term_name
+        set iterm [[$::cts_block findInst $inst_name] findITerm $term_name]
+        lassign [$iterm getAvgXY] ok x y
+        incr xs $x
+        incr ys $y
+        lappend iterms $iterm
+    }
+    set x [expr {double($xs) / [llength $pins] / $::cts_unit}]
+    set y [expr {double($ys) / [llength $pins] / $::cts_unit}]
+    incr ::cb_count
+    set loads {}
+    foreach pin $pins {
+        lappend loads [get_pins $pin]
+    }
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+        -buffer_name clock_balance_$::cb_count -net_name clock_balance_net_$::cb_count
+    set net [[lindex $iterms 0] getNet]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Registers and memories below a net, through buffers only.
+proc cb_registers {net} {
+    lindex [cts_walk $net] 1
+}
+
+# Leaf nets of a tree: nets below the source that drive register or memory
+# clock pins directly, each with those pins.
+proc cb_leaves {net} {
+    set leaves [dict create]
+    foreach below [lindex [cts_walk $net] 0] {
+        set pins {}
+        foreach iterm [$below getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {[llength $pins]} {
+            dict set leaves [$below getName] $pins
+        }
+    }
+    return $leaves
+}
+
+proc cb_gates {skip} {
+    set gates {}
+    foreach inst [$::cts_block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $skip} {
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$gated ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+                lappend gates $inst
+            }
+        }
+    }
+    return $gates
+}
+
+proc cb_target {root} {
+    expr {[cts_mean [cb_registers $root]] + $::cb_offset}
+}
+
+proc cb_report {root gates tag} {
+    set target [cb_target $root]
+    set all [cb_registers $root]
+    foreach gate $gates {
+        lappend all {*}[cb_registers [[$gate findITerm GCLK] getNet]]
+    }
+    set times {}
+    foreach pin $all {
+        lappend times [cts_arrival $pin]
+    }
+    utl::info FLW 957 [format "CTS balance %s: free tree %.0f ps (target %.0f), %d sinks from %.0f to %.0f ps, mean %.0f ps" \
+        $tag [cts_mean [cb_registers $root]] $target [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+# root: the clk port's net; skip: clock gates to leave alone.
+proc clock_balance {root skip} {
+    set gates [cb_gates $skip]
+    cb_report $root $gates before
+
+    # ------------------------------------------------ gated branches --
+    for {set round 1} {$round <= $::cb_rounds} {incr round} {
+        set target [cb_target $root]
+        set early {}
+        foreach gate $gates {
+            set mean [cts_mean [cb_registers [[$gate findITerm GCLK] getNet]]]
+            # A buffer adds about 15 ps: stop within half of that.
+            if {$target - $mean > 8} {
+                lappend early $gate
+            }
+        }
+        if {![llength $early]} {
+            break
+        }
+        foreach gate $early {
+            cb_insert $::cb_gate_cell [list "[$gate getName]/CLK"]
+        }
+        estimate_parasitics -placement
+        utl::info FLW 958 "CTS balance: round $round, [llength $early] clock gates delayed"
+    }
+
+    # ----------------------------------------------------------- leaves --
+    set roots [list $root]
+    foreach gate $gates {
+        lappend roots [[$gate findITerm GCLK] getNet]
+    }
+    # The target is fixed here: delayed leaves of the free tree raise its
+    # mean, and a moving target would chase it.
+    set target [cb_target $root]
+    for {set round 1} {$round <= $::cb_rounds} {incr round} {
+        set early {}
+        foreach source $roots {
+            dict for {name pins} [cb_leaves $source] {
+                if {$target - [cts_mean $pins] > $::cb_tolerance} {
+                    lappend early $pins
+                }
+            }
+        }
+        if {![llength $early]} {
+            break
+        }
+        foreach pins $early {
+            cb_insert $::cb_leaf_cell $pins
+        }
+        estimate_parasitics -placement
+        utl::info FLW 959 "CTS balance: round $round, [llength $early] leaf nets delayed"
+    }
+    cb_report $root $gates after
+    utl::info FLW 960 "CTS balance: $::cb_count buffers added"
+}
