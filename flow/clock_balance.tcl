@@ -3,26 +3,17 @@
 # ============================================================================
 
 # The tree builder balances gated branches against the free tree only
-# coarsely. In pass-2 the free tree's registers came 24 ps after the clk
-# mean and whole gated branches up to 40 ps before it (placement
-# estimates), and a few registers hung on nets two levels below a gate.
-# Two port registers then stood 80 ps from the mean against sign-off's
-# 62.5 (clock report of run pass-2). Delay buffers close that gap:
-#
-#   1. In front of each clock gate whose registers arrive before the free
-#      tree's mean, buffers on the gate's clock pin, one a round.
-#   2. On each leaf net whose registers still arrive more than the leaf
-#      tolerance before that target, a buffer between the leaf's driver and
-#      its registers, one a round. The target stays where step 1 left it.
-#
-# The AXI gate's branch, which is later than the free tree, is left alone.
+# coarsely. In pass-2 whole gated branches arrived up to 55 ps before the
+# clk mean, a few registers hung on nets two levels below a gate, and two
+# port registers stood 80 ps from the mean against sign-off's 62.5. Only
+# the early side is lifted, to a target below the mean (the balance
+# offset), since every register moved later needs more hold delay on its
+# input ports: first whole gates by buffers on their clock pins, one a
+# round, then single leaf nets more than the leaf tolerance below the
+# target by a buffer between the leaf's driver and its registers. The
+# target is fixed before either step. The AXI gate's branch is left alone.
 # Arrivals are the late ones at the slow corner on placement parasitics,
-# clock wires estimated on M5 (cts_prepare.tcl). Routed, the free tree
-# came out 14 ps later against the gated branches than estimated (pass-2,
-# signoff's parasitics), so the target lies that much after the free
-# tree's estimated mean.
-#
-# Needs cts_walk, cts_arrival and cts_mean from cts_finish.tcl.
+# clock wires estimated on M5.
 
 set ::cb_offset      $::env(CTS_BALANCE_OFFSET_PS)
 set ::cb_tolerance   $::env(CTS_BALANCE_LEAF_PS)
@@ -99,39 +90,41 @@ proc cb_gates {skip} {
     return $gates
 }
 
-proc cb_target {root} {
-    expr {[cts_mean [cb_registers $root]] + $::cb_offset}
+# All clk registers and memories, behind the gates too.
+proc cb_all {root gates} {
+    set pins [cb_registers $root]
+    foreach gate $gates {
+        lappend pins {*}[cb_registers [[$gate findITerm GCLK] getNet]]
+    }
+    return $pins
 }
 
-proc cb_report {root gates tag} {
-    set target [cb_target $root]
-    set all [cb_registers $root]
-    foreach gate $gates {
-        lappend all {*}[cb_registers [[$gate findITerm GCLK] getNet]]
-    }
+proc cb_target {root gates} {
+    expr {[cts_mean [cb_all $root $gates]] + $::cb_offset}
+}
+
+proc cb_report {root gates target tag} {
     set times {}
-    foreach pin $all {
+    foreach pin [cb_all $root $gates] {
         lappend times [cts_arrival $pin]
     }
-    utl::info FLW 957 [format "CTS balance %s: free tree %.0f ps (target %.0f), %d sinks from %.0f to %.0f ps, mean %.0f ps" \
-        $tag [cts_mean [cb_registers $root]] $target [llength $times] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    utl::info FLW 957 [format "CTS balance %s: target %.0f ps, %d sinks from %.0f to %.0f ps, mean %.0f ps" \
+        $tag $target [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
         [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
 
 # root: the clk port's net; skip: clock gates to leave alone.
 proc clock_balance {root skip} {
     set gates [cb_gates $skip]
-    cb_report $root $gates before
+    set target [cb_target $root $gates]
+    cb_report $root $gates $target before
 
     # ------------------------------------------------ gated branches --
+    # A buffer adds about 15 ps, so a gate stops within half of that.
     for {set round 1} {$round <= $::cb_rounds} {incr round} {
-        set target [cb_target $root]
         set early {}
         foreach gate $gates {
-            set mean [cts_mean [cb_registers [[$gate findITerm GCLK] getNet]]]
-            # A buffer adds about 15 ps: stop within half of that.
-            if {$target - $mean > 8} {
+            if {$target - [cts_mean [cb_registers [[$gate findITerm GCLK] getNet]]] > 8} {
                 lappend early $gate
             }
         }
@@ -150,9 +143,6 @@ proc clock_balance {root skip} {
     foreach gate $gates {
         lappend roots [[$gate findITerm GCLK] getNet]
     }
-    # The target is fixed here: delayed leaves of the free tree raise its
-    # mean, and a moving target would chase it.
-    set target [cb_target $root]
     for {set round 1} {$round <= $::cb_rounds} {incr round} {
         set early {}
         foreach source $roots {
@@ -171,6 +161,6 @@ proc clock_balance {root skip} {
         estimate_parasitics -placement
         utl::info FLW 959 "CTS balance: round $round, [llength $early] leaf nets delayed"
     }
-    cb_report $root $gates after
+    cb_report $root $gates $target after
     utl::info FLW 960 "CTS balance: $::cb_count buffers added"
 }

@@ -134,12 +134,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ------------------------------------------------------------ repair --
-# Hold is repaired to 15 ps here, 5 ps over the flow's margin, since the
-# global-route estimate reads hold lower and each buffer added after global
-# routing costs far more time (pass-2: 4,822 buffers there took 22
-# minutes). Every scan path runs from QN straight to SI, so hold buffers can
-# pass the default limit of a fifth of the instances.
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 15 \
+# Hold is repaired to the flow's margin here already, since each buffer
+# added after global routing costs far more time (pass-2: 4,822 buffers
+# there took 22 minutes). Every scan path runs from QN straight to SI, so
+# hold buffers can pass the default limit of a fifth of the instances.
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -max_buffer_percent 40 -verbose
 detailed_placement
 check_placement -verbose

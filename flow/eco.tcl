@@ -58,7 +58,7 @@ foreach inst [$eco_block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 -verbose
 
 # Only cells that are new or have a new master may move.
@@ -116,6 +116,17 @@ global_route -end_incremental -allow_congestion
 
 # -------------------------------------------------------------- route --
 detailed_route -output_drc $::env(ECO_REPORTS)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+    utl::error FLW 964 "ECO: $violations routing violations left"
+}
+if {![design_is_routed]} {
+    utl::error FLW 965 "ECO: unrouted nets left"
+}
+check_antennas -report_file $::env(ECO_REPORTS)/5_4_eco_antennas.log
+if {[ant::antenna_violation_count] > 0} {
+    utl::error FLW 966 "ECO: [ant::antenna_violation_count] antenna violations"
+}
 filler_placement $::env(ECO_FILL_CELLS)
 check_placement
 global_connect

@@ -6,7 +6,10 @@
 # runs in a session of its own that writes no database. The cut layers get
 # the platform's via resistances (setRC.tcl), which the database lacks.
 # With ECO_REPORT set, the session also times the database on them at SS
-# and FF and lists slew and capacitance misses.
+# and FF and lists slew and capacitance misses. The report judges nothing:
+# with both corners in one session, axi_clk takes the slow latency up to
+# its gate at FF too, which reads hold into axi_clk registers about 140 ps
+# too low, so only sign-off's one-corner sessions decide.
 
 set platform $::env(ECO_PLATFORM)
 set libs     $platform/lib/NLDM
@@ -30,7 +33,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(ECO_SPEF)
 
-if {$::env(ECO_REPORT) eq ""} {
+if {![info exists ::env(ECO_REPORT)]} {
     exit 0
 }
 

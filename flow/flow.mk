@@ -157,15 +157,17 @@ route: $(FLOW_RESULTS)/5_3_fillcell.odb
 ECO_INPUTS  = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl \
               $(FLOW_IMPL_SDC) $(FLOW_SDC)
 ECO_HOLD_MARGIN := 5
-ECO_SLEW_MARGIN := 10
+ECO_SLEW_MARGIN := 20
+ECO_CAP_MARGIN  := 10
 ECO_FILL_CELLS  := $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                    $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 ECO_ENV = ECO_PLATFORM=$(FLOW_PLATFORM) ECO_SDC=$(FLOW_IMPL_SDC) ECO_REPORTS=$(FLOW_REPORTS) \
-          ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_FILL_CELLS='$(ECO_FILL_CELLS)'
+          ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+          ECO_FILL_CELLS='$(ECO_FILL_CELLS)'
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -exit
 
 $(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
-	$(call flow_stamp,$(ECO_INPUTS),$(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_FILL_CELLS))
+	$(call flow_stamp,$(ECO_INPUTS),$(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_FILL_CELLS))
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash
 	rm -f $@
