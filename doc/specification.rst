@@ -517,13 +517,15 @@ since gates nested behind the AXI gate formed a second level that the
 builder balanced 150 ps apart from the other ``axi_clk`` registers.
 
 The builder balances the gated branches against the free tree only
-coarsely: in pass-2 whole gated branches arrived 40 to 85 ps before the
-free tree's registers, and a few registers hung on nets two levels below
-a gate. Once the tree stands, the flow delays each gate whose registers
-arrive before the free tree's mean with buffers on the gate's clock pin,
-then each leaf net still more than 20 ps early with a buffer between its
-driver and its registers. The ``axi_clk`` branch, which is later, is
-left alone.
+coarsely: in pass-2 whole gated branches arrived up to 55 ps before the
+``clk`` mean, and a few registers hung on nets two levels below a gate.
+Once the tree stands, the flow lifts only the early side, to a target
+12 ps below the mean. Each gate whose registers arrive more than 8 ps
+before the target gets buffers on its clock pin, and then each leaf net
+still more than 15 ps before it gets a buffer between its driver and its
+registers. Registers moved later need more hold delay on their input
+ports, which is why the target lies below the mean. The ``axi_clk``
+branch is left alone.
 
 10. Protocol models
 ===================
