@@ -90,22 +90,9 @@ proc cb_gates {skip} {
     return $gates
 }
 
-# All clk registers and memories, behind the gates too.
-proc cb_all {root gates} {
-    set pins [cb_registers $root]
-    foreach gate $gates {
-        lappend pins {*}[cb_registers [[$gate findITerm GCLK] getNet]]
-    }
-    return $pins
-}
-
-proc cb_target {root gates} {
-    expr {[cts_mean [cb_all $root $gates]] + $::cb_offset}
-}
-
-proc cb_report {root gates target tag} {
+proc cb_report {registers target tag} {
     set times {}
-    foreach pin [cb_all $root $gates] {
+    foreach pin $registers {
         lappend times [cts_arrival $pin]
     }
     utl::info FLW 957 [format "CTS balance %s: target %.0f ps, %d sinks from %.0f to %.0f ps, mean %.0f ps" \
@@ -113,11 +100,12 @@ proc cb_report {root gates target tag} {
         [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
 
-# root: the clk port's net; skip: clock gates to leave alone.
-proc clock_balance {root skip} {
+# root: the clk port's net; skip: clock gates to leave alone; registers:
+# the clock pins of every clk register and memory, behind the gates too.
+proc clock_balance {root skip registers} {
     set gates [cb_gates $skip]
-    set target [cb_target $root $gates]
-    cb_report $root $gates $target before
+    set target [expr {[cts_mean $registers] + $::cb_offset}]
+    cb_report $registers $target before
 
     # ------------------------------------------------ gated branches --
     # A buffer adds about 15 ps, so a gate stops within half of that.
@@ -161,6 +149,6 @@ proc clock_balance {root skip} {
         estimate_parasitics -placement
         utl::info FLW 959 "CTS balance: round $round, [llength $early] leaf nets delayed"
     }
-    cb_report $root $gates $target after
+    cb_report $registers $target after
     utl::info FLW 960 "CTS balance: $::cb_count buffers added"
 }

@@ -114,7 +114,7 @@ utl::info FLW 956 [format "CTS: AXI gate on %s, %d chain buffers removed; axi_cl
 # Early gated branches and leaves get delay buffers (clock_balance.tcl),
 # ahead of the wiring rule so that their nets get it too.
 source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
-clock_balance [$::cts_block findNet clk] [list [$axi_gate getName]]
+clock_balance [$::cts_block findNet clk] [list [$axi_gate getName]] $clk_regs
 
 # ------------------------------------------------- clock wiring rule --
 # Clock nets route at double spacing on M5 to M7. Their width stays the
