@@ -10,19 +10,11 @@
 # cells on 12,074 nets, and global routing then stopped with congestion.
 
 set platform $::env(ECO_PLATFORM)
-set libs     $platform/lib/NLDM
 
 read_db $::env(ECO_ODB)
 
 # ------------------------------------------------------------- corners --
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-    foreach lib [glob $libs/asap7sc7p5t_*_\[LR\]VT_${tag}_nldm_2*.lib*] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $libs/fakeram_256x128.lib
-    read_liberty -corner $corner $libs/fakeregfile_128x64.lib
-}
+source [file join [file dirname [info script]] eco_corners.tcl]
 
 # ---------------------------------------------------------- parasitics --
 # Nets that repair changes are estimated from placement with the

@@ -12,7 +12,6 @@
 # too low, so only sign-off's one-corner sessions decide.
 
 set platform $::env(ECO_PLATFORM)
-set libs     $platform/lib/NLDM
 
 read_db $::env(ECO_ODB)
 
@@ -38,14 +37,7 @@ if {![info exists ::env(ECO_REPORT)]} {
 }
 
 # -------------------------------------------------------------- timing --
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-    foreach lib [glob $libs/asap7sc7p5t_*_\[LR\]VT_${tag}_nldm_2*.lib*] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $libs/fakeram_256x128.lib
-    read_liberty -corner $corner $libs/fakeregfile_128x64.lib
-}
+source [file join [file dirname [info script]] eco_corners.tcl]
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 set ::clock_tree_built 1

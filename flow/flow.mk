@@ -154,7 +154,7 @@ route: $(FLOW_RESULTS)/5_3_fillcell.odb
 # at SS and FF, then routing of the touched nets only (eco.tcl). Each
 # extraction runs in a session of its own (eco_extract.tcl), which also
 # lists the worst paths before and after. The result is 5_route.odb.
-ECO_INPUTS  = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl \
+ECO_INPUTS  = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_corners.tcl \
               $(FLOW_IMPL_SDC) $(FLOW_SDC)
 ECO_HOLD_MARGIN := 5
 ECO_SLEW_MARGIN := 20
