@@ -96,6 +96,28 @@ dict for {name place} $before {
         }
     }
 }
+# Pins that the router found without an access point in an earlier try
+# of this stage (DRT-1231, listed by flow.mk from that try's log): their
+# nets' wires go too, so that the router may reach them afresh. On the
+# first clean run such a pin was a scan-enable pin beside new cells.
+if {[info exists ::env(ECO_BLOCKED_PINS)] && [file exists $::env(ECO_BLOCKED_PINS)]} {
+    set pins_in [open $::env(ECO_BLOCKED_PINS)]
+    foreach pin [split [string trim [read $pins_in]] \n] {
+        set slash [string last / $pin]
+        set inst [$eco_block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$slash < 0 || $inst eq "NULL"} {
+            utl::error FLW 975 "ECO: blocked pin $pin is not in the database"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 976 "ECO: blocked pin $pin has no net"
+        }
+        set net [$iterm getNet]
+        dict set touched [$net getName] $net
+        utl::info FLW 977 "ECO: net [$net getName] of blocked pin $pin routed again"
+    }
+    close $pins_in
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -164,6 +164,8 @@ ECO_FILL_CELLS  := $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$
 ECO_ENV = ECO_PLATFORM=$(FLOW_PLATFORM) ECO_SDC=$(FLOW_IMPL_SDC) ECO_REPORTS=$(FLOW_REPORTS) \
           ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
           ECO_FILL_CELLS='$(ECO_FILL_CELLS)'
+# Pins that a try of the ECO route found without an access point (DRT-1231).
+ECO_BLOCKED  = $(FLOW_RESULTS)/5_4_eco_blocked_pins.txt
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -exit
 
 $(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
@@ -174,9 +176,19 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash
 	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_in.spef \
 	ECO_REPORT=$(FLOW_REPORTS)/5_4_eco_before.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_eco_extract.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/5_4_eco_extract.log; exit 1; }
-	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_in.spef \
-	ECO_OUT=$(FLOW_RESULTS)/5_4_eco.odb $(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	rm -f $(ECO_BLOCKED)
+	cd $(FLOW_BUILD) && for try in 1 2 3 4; do \
+	  $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_in.spef \
+	  ECO_BLOCKED_PINS=$(ECO_BLOCKED) ECO_OUT=$(FLOW_RESULTS)/5_4_eco.odb \
+	  $(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 && break; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/5_4_eco.log); \
+	  if [ -z "$$pin" ] || [ $$try = 4 ] || { [ -f $(ECO_BLOCKED) ] && grep -qxF "$$pin" $(ECO_BLOCKED); }; then \
+	    tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; \
+	  fi; \
+	  cp $(FLOW_LOGS)/5_4_eco.log $(FLOW_LOGS)/5_4_eco_try$$try.log; \
+	  printf '%s\n' "$$pin" >> $(ECO_BLOCKED); \
+	  echo "flow: ECO try $$try stopped at $$pin without an access point; its net is routed again"; \
+	done
 	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_eco.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_out.spef \
 	ECO_REPORT=$(FLOW_REPORTS)/5_4_eco_after.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_eco_check.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/5_4_eco_check.log; exit 1; }
