@@ -24,15 +24,17 @@ Overflow is from the global route.
    eco-2       ECO detailed route --          --         --         --        0    --          second_pass.rst
    pass-3      global route       --          --         -0.130     0         --   --          second_pass.rst
    pass-4      sign-off           +0.025      0.000      +0.004     0         0    9,269 um2   second_pass.rst
+   scan-1      global route       -0.224      --         -0.078     0         --   --          third_pass.rst
+   pass-5      sign-off           +0.026      0.000      +0.005     0         0    9,269 um2   third_pass.rst
    ==========  =================  ==========  =========  =========  ========  ===  ==========  ========================
 
 Before the clock tree, slack is read at SS on placement parasitics with
 ideal clocks. From pass-1 on it is sign-off's, on extracted parasitics:
 setup at SS in mode func, and the worst hold over both modes and all
-three corners. eco-1's and pass-3's hold is the flow's own estimate
+three corners. eco-1's, pass-3's and scan-1's slack is the flow's own estimate
 where repair stopped. DRC is the router's count for route-1 and eco-2
 and sign-off's count of judged markers from pass-1 on. Cell area leaves
 out fill, taps and macros.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run
-(pass-4), as the sign-off command's ``--record`` option writes them.
+(pass-5), as the sign-off command's ``--record`` option writes them.

@@ -9,40 +9,42 @@ the switch. At full width it moves one flit per 800 MHz cycle each way
 (409.6 Gb/s). It is one flat block, `braeburn_llr`, on ASAP7 with RVT and
 LVT cells only, with four 256x128 and eight 128x64 memory macros.
 
-![Routed layout of run pass-4](runs/pass-4-layout.png)
+![Routed layout of run pass-5](runs/pass-5-layout.png)
 
 ## Status
 
-The block is signed off: the whole sign-off run on pass-4 gave SIGNOFF
-PASS with 28 checks passed, in modes func and shift at SS, TT and FF.
-pass-4 is the RTL of commit 82b1502 (the RTL freeze) with the flow and
-constraints of commit 7e71358. The project's own checks pass on the same
-database. RTL freeze stands at commit 82b1502: a later RTL change needs a
-reason from a report, a review or a failing test, named in its commit
-message.
+The block is signed off: `make signoff` from a clean checkout of commit
+bcec1b7 (run pass-5) rebuilt everything from the RTL to GDS and the
+hand-off views, and the whole sign-off run gave SIGNOFF PASS with 27
+checks passed, in modes func and shift at SS, TT and FF. The project's
+own checks and the Vt check passed in the same run. It took 97 minutes
+(5,824 s): placement on 8 threads, the stages from the clock tree on 12,
+the sign-off run on 8 cores. RTL freeze stands at commit 82b1502: a later
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit message.
 
-The table below gives the targets and pass-4's figures.
+The table below gives the targets and pass-5's figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +0.025 ns (func), +4.25 ns (shift) after extraction | pass-4 |
-| Hold at SS, TT and FF | met | +0.015, +0.011, +0.004 ns in both modes | pass-4 |
-| Port registers around the mean clock arrival | within 62.5 ps | 43.4 ps | pass-4 |
-| Slew | Liberty's 320 ps | worst 253.4 ps at SS | pass-4 |
-| Clock pin slew at TT | at most 60 ps | 42.1 ps | pass-4 |
-| Clock tree skew (project's target) | at most 125 ps | 106.9 ps at SS, 89.5 ps at FF | pass-4, `make clock-report` |
-| Cells | about 50,000, at most 100,000 | 52,932 synthesized (49,511 logic), 73,480 routed (macros, repair and hold buffers included, fill and taps not) | pass-4 |
-| Utilization | 56% at the floorplan | 62.1% routed (cells and macros over the core) | pass-4 |
-| Outline | 2:1, long edge south | core 235.12 x 117.45 um | pass-4 |
-| SLVT cells | none | none in any netlist or database | pass-4, `make signoff-vt` |
-| Scan | at most 800 flops a chain | 16 chains of 509, shifted through in simulation | pass-4, `make scan-shift` |
-| Reset | no control output unknown after reset | all 10 known, four-state netlist simulation | pass-4, `make reset-xsim` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS clean | pass-4 |
-| Static IR drop | at most 3% per rail | 1.93% (13.5 mV) at 101.3 mW | pass-4 |
-| Throughput, each way | 409.6 Gb/s | 409.6 transmit, 409.6 receive | bench `+test=workload`, pass-4 |
-| Transmit latency | at most 7 cycles | 5 | bench `+test=workload`, pass-4 |
-| Acknowledge latency | at most 11 cycles | 8 | bench `+test=workload`, pass-4 |
-| Bench, coverage, mutants | every run passes, 90% lines and branches | 11 of 11 runs, 100% and 100%, mutants 30 of 30 and 20 of 20 | pass-4 |
+| Main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +0.026 ns (func), +4.25 ns (shift) after extraction | pass-5 |
+| Hold at SS, TT and FF | met | +0.015, +0.011, +0.005 ns in both modes | pass-5 |
+| Port registers around the mean clock arrival | within 62.5 ps | 42.9 ps | pass-5 |
+| Slew | Liberty's 320 ps | met (sign-off's electrical check); worst 253.4 ps at SS in pass-4, not read out for pass-5 | pass-5, pass-4 |
+| Clock pin slew at TT | at most 60 ps | 41.0 ps | pass-5 |
+| Clock tree skew (project's target) | at most 125 ps | 106.7 ps at SS, 89.9 ps at FF | pass-5, `make clock-report` |
+| Cells | about 50,000, at most 100,000 | 52,932 synthesized (49,511 logic), 73,473 routed (macros, repair and hold buffers included, fill and taps not) | pass-5 |
+| Utilization | 56% at the floorplan | 62.1% routed (cells and macros over the core) | pass-5 |
+| Outline | 2:1, long edge south | core 235.12 x 117.45 um | pass-5 |
+| SLVT cells | none | none in any netlist or database | pass-5, `make signoff-vt` |
+| Scan | at most 800 flops a chain | 16 chains of 509, shifted through in simulation | pass-5, `make scan-shift` |
+| Reset | no control output unknown after reset | all 10 known, four-state netlist simulation | pass-5, `make reset-xsim` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS clean | pass-5 |
+| Static IR drop | at most 3% per rail | 1.93% (13.5 mV) at 101.3 mW | pass-5 |
+| Throughput, each way | 409.6 Gb/s | 409.6 transmit, 409.6 receive | bench `+test=workload`, pass-5 |
+| Transmit latency | at most 7 cycles | 5 | bench `+test=workload`, pass-5 |
+| Acknowledge latency | at most 11 cycles | 8 | bench `+test=workload`, pass-5 |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | 11 of 11 runs, 100% and 100%, mutants 30 of 30 and 20 of 20 | pass-5 |
 
 ## Building
 
@@ -70,18 +72,26 @@ notes and the design review table are in `doc/`. Run records are in
 
 ## Open items
 
-- `make signoff` has not been run in one go from a clean checkout. pass-4
-  ran as `make route` and then `make signoff`: the clock tree took 5
-  minutes, global routing 28, detailed routing 36, the routed-database
-  repair 18, the final database and GDS 5, and the sign-off run 13
-  (placement on 8 threads, the stages from the clock tree on 12, sign-off
-  on 8 cores). Synthesis and placement take about 6 minutes more.
-- About 17,600 hold buffers stand in the block, most of them on registers
-  behind input ports, on scan paths and on paths between `clk` and
-  `axi_clk` (run record of pass-4). With both corners in one session the
-  flow's timer gives `axi_clk` one corner's latency up to its gate at the
-  other corner too, so repair adds hold delay on those crossing paths that
-  sign-off does not need.
+- About 17,600 hold buffers stand in the block (17,599 in pass-5: 13,502
+  after the clock tree, 4,087 after global routing). In pass-4's database,
+  7,965 of them lie on scan paths, and 7,167 of those on the 3,437 of
+  8,126 flop-to-flop scan hops that run from one clock gate's branch to
+  another's, since the chains are stitched by location alone. Trial run
+  scan-1 stitched gate by gate: 17 hops between gates, 9,649 hold buffers
+  after the tree, but at global routing 4,500 more cells, hold misses of
+  -78 ps left on the transmit framer and setup -224 ps on `scan_out[15]`,
+  whose chain ended 230 um from its port (run record of pass-5 and
+  scan-1). Most of the rest sit behind input ports, where the
+  specification's hold budget asks for them. With both corners in one
+  session the flow's timer gives `axi_clk` one corner's latency up to its
+  gate at the other corner too, so repair adds hold delay on those
+  crossing paths that sign-off does not need.
+- Repeatability: a first clean run of the same placement and tree inputs
+  (commit 0925f32) built a tree that needed 13,934 hold buffers after the
+  tree and 1,467 after global routing, where pass-5 and pass-4 needed
+  13,502 and 4,087. The cause was not found; that run also stopped in the
+  routed-database repair on a pin without an access point, which the
+  stage now retries (commit bcec1b7).
 - The plan's double-width clock nets break the kit's width tables, so
   clock nets have double spacing only (design review, finding 19).
 - The scan chains mix `clk` and `axi_clk` flops without lockup latches.
