@@ -104,8 +104,11 @@ if {[info exists ::env(ECO_BLOCKED_PINS)] && [file exists $::env(ECO_BLOCKED_PIN
     set pins_in [open $::env(ECO_BLOCKED_PINS)]
     foreach pin [split [string trim [read $pins_in]] \n] {
         set slash [string last / $pin]
-        set inst [$eco_block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$slash < 0 || $inst eq "NULL"} {
+        set inst NULL
+        if {$slash > 0} {
+            set inst [$eco_block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        }
+        if {$inst eq "NULL"} {
             utl::error FLW 975 "ECO: blocked pin $pin is not in the database"
         }
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
