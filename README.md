@@ -30,7 +30,7 @@ The table below gives the targets and pass-5's figures.
 | Main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +0.026 ns (func), +4.25 ns (shift) after extraction | pass-5 |
 | Hold at SS, TT and FF | met | +0.015, +0.011, +0.005 ns in both modes | pass-5 |
 | Port registers around the mean clock arrival | within 62.5 ps | 42.9 ps | pass-5 |
-| Slew | Liberty's 320 ps | met (sign-off's electrical check); worst 253.4 ps at SS in pass-4, not read out for pass-5 | pass-5, pass-4 |
+| Slew | Liberty's 320 ps | met (sign-off's electrical check); worst 253.4 ps at SS in pass-4 (RTL 82b1502, flow 7e71358), not read out for pass-5 | pass-5, pass-4 |
 | Clock pin slew at TT | at most 60 ps | 41.0 ps | pass-5 |
 | Clock tree skew (project's target) | at most 125 ps | 106.7 ps at SS, 89.9 ps at FF | pass-5, `make clock-report` |
 | Cells | about 50,000, at most 100,000 | 52,932 synthesized (49,511 logic), 73,473 routed (macros, repair and hold buffers included, fill and taps not) | pass-5 |
