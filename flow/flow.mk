@@ -52,7 +52,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: flow-platform synth floorplan place cts grt route eco final gds views final-picture grt-picture place-report place-congestion flow-checks flow-selftest flow-ci flow-clean FORCE
+.PHONY: flow-platform synth floorplan place cts grt route eco final gds views final-picture grt-picture place-report place-congestion flow-checks flow-selftest vt-selftest flow-ci flow-clean FORCE
 FORCE:
 
 # ------------------------------------------------------------ platform --
@@ -295,6 +295,26 @@ flow-selftest: $(FLOW_RESULTS)/3_place.odb
 	grep -q 'register inputs untimed' $(FLOW_BUILD)/cases/gates_bad.out
 	grep -q 'has no supply net' $(FLOW_BUILD)/cases/gates_bad.out
 	@echo "flow-selftest: every bad case failed as it must"
+
+# The Vt check must fail on a netlist and on the final database with one
+# SLVT cell each, and on a missing file, and write its report all the same.
+VT_CASES := $(FLOW_BUILD)/cases/vt
+
+vt-selftest: $(FLOW_RESULTS)/6_final.odb
+	@rm -rf $(VT_CASES) && mkdir -p $(VT_CASES)
+	! $(PROJECT_DIR)/scripts/slvt_check --report $(VT_CASES)/netlist.txt \
+	    $(FLOW_NETLIST) $(PROJECT_DIR)/tests/cases/slvt_cell.v > $(VT_CASES)/netlist.log 2>&1
+	grep -q '^slvt_cell.v .* FAIL (1 SLVT' $(VT_CASES)/netlist.txt
+	CASE_IN=$< CASE_OUT=$(VT_CASES)/slvt_final.odb FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -no_splash -exit $(PROJECT_DIR)/tests/cases/slvt_bad.tcl > $(VT_CASES)/slvt_final_case.log 2>&1
+	! $(PROJECT_DIR)/scripts/slvt_check --report $(VT_CASES)/database.txt --final $(VT_CASES)/slvt_final.odb \
+	    $(FLOW_RESULTS)/6_final.v $(VT_CASES)/slvt_final.odb > $(VT_CASES)/database.log 2>&1
+	grep -q '^final: slvt_final.odb .* FAIL (1 SLVT' $(VT_CASES)/database.txt
+	! $(PROJECT_DIR)/scripts/slvt_check --report $(VT_CASES)/missing.txt \
+	    $(FLOW_NETLIST) $(FLOW_RESULTS)/5_9_missing.odb > $(VT_CASES)/missing.log 2>&1
+	grep -q '^5_9_missing.odb .* FAIL (no such file)' $(VT_CASES)/missing.txt
+	@cat $(VT_CASES)/netlist.txt $(VT_CASES)/database.txt $(VT_CASES)/missing.txt | grep -E 'FAIL|final:'
+	@echo "vt-selftest: the Vt check failed on each bad case"
 
 flow-ci: flow-checks flow-selftest place-report
 
