@@ -74,3 +74,4 @@ signoff-vt:
 
 help:
 	@echo "targets: ci, bench, model, synth, floorplan, place, place-report, place-congestion, flow-checks, flow-selftest"
+	@echo "         views, views-check, views-selftest, signoff-vt, vt-selftest"

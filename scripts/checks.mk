@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift, reset X and clock tree checks
+# checks.mk : scan shift, reset X, clock tree and hand-off view checks
 # ============================================================================
 
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -15,6 +15,12 @@ CHECKS_SPEF        ?= $(CHECKS_RESULTS)/6_final.spef
 # memory clock pin (specification section 9.1).
 CHECKS_MAX_SKEW_PS ?= 125
 
+# The views are checked against the final database and sign-off's own
+# parasitics of each corner.
+CHECKS_VIEWS      ?= $(CHECKS_PROJECT)/build/flow/views
+CHECKS_PARASITICS ?= $(CHECKS_PROJECT)/build/signoff/braeburn_llr/parasitics
+CHECKS_PLATFORM   ?= $(CHECKS_PROJECT)/build/flow/platform/asap7
+
 CHECKS_SCRIPTS := $(CHECKS_PROJECT)/scripts
 CHECKS_CASES   := $(CHECKS_PROJECT)/tests/cases
 CHECKS_BAD     := $(CHECKS_OUT)/cases
@@ -23,8 +29,10 @@ SCAN_SHIFT_RUN   = $(CHECKS_SCRIPTS)/scan_shift $(CHECKS_NETLIST) --out $(CHECKS
 RESET_XSIM_RUN   = $(CHECKS_SCRIPTS)/reset_xsim $(CHECKS_NETLIST) --out $(CHECKS_OUT)/reset_xsim
 CLOCK_REPORT_RUN = $(CHECKS_SCRIPTS)/clock_report $(CHECKS_ODB) $(CHECKS_SPEF) \
                    --max-skew-ps $(CHECKS_MAX_SKEW_PS) --out $(CHECKS_OUT)/clock_report
+VIEWS_CHECK_RUN  = $(CHECKS_SCRIPTS)/views_check --views $(CHECKS_VIEWS) --results $(CHECKS_RESULTS) \
+                   --parasitics $(CHECKS_PARASITICS) --platform $(CHECKS_PLATFORM)
 
-.PHONY: scan-shift reset-xsim clock-report own-checks own-checks-selftest
+.PHONY: scan-shift reset-xsim clock-report own-checks own-checks-selftest views-check views-selftest
 
 # -------------------------------------------------------------- checks --
 scan-shift:
@@ -70,3 +78,32 @@ own-checks-selftest:
 	grep -q 'has no clock tree' $(CHECKS_BAD)/clock_flat.log
 	! $(CHECKS_SCRIPTS)/clock_report $(CHECKS_BAD)/missing.odb > $(CHECKS_BAD)/clock_missing.log 2>&1
 	@echo "own-checks-selftest: every bad case failed as it must"
+
+# -------------------------------------------------------- hand-off views --
+views-check:
+	$(VIEWS_CHECK_RUN) --out $(CHECKS_OUT)/views_check
+
+# Each view check must fail on its bad view, and on views that are missing.
+VIEWS_BAD := $(CHECKS_BAD)/views
+
+views-selftest:
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	$(CHECKS_CASES)/views_bad.py lef $(CHECKS_VIEWS)/braeburn_llr.lef $(VIEWS_BAD)/pin_gone.lef
+	! $(VIEWS_CHECK_RUN) --only lef --lef $(VIEWS_BAD)/pin_gone.lef --out $(VIEWS_BAD)/lef > $(VIEWS_BAD)/lef.log 2>&1
+	grep -q 'netlist ports without a LEF pin (pcs_rx_data\[3\])' $(VIEWS_BAD)/lef.log
+	$(CHECKS_CASES)/views_bad.py liberty $(CHECKS_VIEWS)/braeburn_llr_SS.lib $(VIEWS_BAD)/arc_SS.lib
+	! $(VIEWS_CHECK_RUN) --only liberty --corners SS --liberty '$(VIEWS_BAD)/arc_{corner}.lib' \
+	    --out $(VIEWS_BAD)/liberty > $(VIEWS_BAD)/liberty.log 2>&1
+	grep -q 'SS setup pcs_rx_data\[0\]: the model is +50' $(VIEWS_BAD)/liberty.log
+	$(CHECKS_CASES)/views_bad.py netlist $(CHECKS_VIEWS)/braeburn_llr.v $(VIEWS_BAD)/inverter_gone.v
+	! $(VIEWS_CHECK_RUN) --only netlist --netlist $(VIEWS_BAD)/inverter_gone.v --out $(VIEWS_BAD)/netlist \
+	    > $(VIEWS_BAD)/netlist.log 2>&1
+	grep -q 'INVx1_ASAP7_75t_.: .* in the netlist' $(VIEWS_BAD)/netlist.log
+	$(CHECKS_CASES)/views_bad.py sdc $(CHECKS_VIEWS)/braeburn_llr_func.sdc $(VIEWS_BAD)/reference_gone_func.sdc
+	! $(VIEWS_CHECK_RUN) --only sdc --corners SS --modes func --sdc '$(VIEWS_BAD)/reference_gone_{mode}.sdc' \
+	    --out $(VIEWS_BAD)/sdc > $(VIEWS_BAD)/sdc.log 2>&1
+	grep -q 'func SS: reading the hand-off SDC' $(VIEWS_BAD)/sdc.log
+	! $(VIEWS_CHECK_RUN) --views $(VIEWS_BAD)/missing --out $(VIEWS_BAD)/missing > $(VIEWS_BAD)/missing.log 2>&1
+	test $$(grep -c 'could not run' $(VIEWS_BAD)/missing.log) -eq 4
+	@grep -h 'FAULT' $(VIEWS_BAD)/*.log | cut -c1-150 | sort -u | head -20
+	@echo "views-selftest: every bad view failed as it must"

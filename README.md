@@ -59,8 +59,10 @@ Debian package rumur. `build/` may be a link to a cache folder.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage, mutants and goals checks, then the flow through placement with its own checks and the early sign-off run |
 | `make signoff` | every flow stage to GDS and the hand-off views, the whole sign-off run, the Vt check of every netlist and database, and the project's own checks |
 | `make bench`, `make bench-selftest` | the testbench on the RTL, and the bench on two broken copies of the RTL, where it must fail |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | the flow stages, each rerun when its inputs' content changes; `eco` repairs slew, load and hold on the routed database's extracted parasitics; `views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC to `build/flow/views` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | the flow stages, each rerun when its inputs' content changes; `eco` repairs slew, load and hold on the routed database's extracted parasitics; `views` writes GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, and SDC of modes func and shift that reads without sign-off's SDC procedures, to `build/flow/views` |
+| `make signoff-vt`, `make vt-selftest` | the threshold mix of every netlist and database from synthesis to the final one, written to `build/flow/views`, and the check on an SLVT cell planted in a netlist and in the final database and on a missing file |
 | `make own-checks`, `make own-checks-selftest` | scan shift through every chain, the four-state reset simulation and the clock tree report on the final database, and each on its bad case |
+| `make views-check`, `make views-selftest` | each hand-off view read back once (LEF beside a top, model arcs against the flat block, netlist against the database, SDC read alone against the committed SDC with sign-off's procedures, on sign-off's parasitics), and each check on its bad view |
 | `make place-report`, `grt-picture`, `final-picture` | placement figures and picture, the global-route usage map, the layout picture |
 | `make model`, `make model-original` | the Murphi protocol models with the specified rules, and with the earlier rules that fail |
 
