@@ -2,68 +2,221 @@
 Braeburn-LLR integration notes
 ===========================================
 
-1. Placement in the port
-========================
-
-Braeburn-LLR abuts the port's PCS on its south edge and the switch buffers
-on its north edge. The AXI4-Lite pins are on the west edge, and the clock,
-reset and scan pins on the east edge. The block is delivered as GDS, a LEF
-abstract, Liberty views at the slow and fast corners and a netlist.
-
-2. PCS requirements
-===================
-
-The receiver derives width, lane order and flit alignment from the lane
-status alone, so the PCS must meet the rules below.
-
-* Each lane word travels with its valid and start bits, which the PCS
-  carries in its block header to the far end and delivers on
-  ``pcs_rx_valid`` and ``pcs_rx_start`` with the word.
-* Words of one lane keep their order, and the words of one flit reach the
-  receive pins in the same cycle on every lane that carries them.
-* ``pcs_lane_ok`` is low for a lane whose receive path cannot be trusted.
-  The unit masks the lane at once and reports it to the far end.
-* The PCS drives every pin within 0.55 ns of the clock edge and samples
-  every output 0.55 ns before it, counted from the mean clock arrival
-  inside the block.
-
-3. Switch requirements
-======================
-
-Both flit links are credit based. The switch must send on ``sw_tx_*``
-only with a credit in hand, and the six ingress entries carry full rate
-when ``sw_tx_valid`` follows a ``sw_tx_credit`` pulse by at most 4 cycles
-at the pins (a pulse in cycle t, the flit by cycle t + 4). On ``sw_rx_*`` the switch returns one ``sw_rx_credit`` pulse
-for each entry that it frees, starting after ``rst_n``, with at most 255
-outstanding. The switch shares ``rst_n`` with the unit. The budget on
-both links is 0.60 ns.
-
-4. Clocking and resets
-======================
-
-The port's clock controller drives ``axi_clk_en`` high in every second
-``clk`` cycle and gates the AXI master's clock with the same phase, so
-both ends of the AXI link see the same ``axi_clk`` edge. Both clocks must
-run while either reset is asserted. ``rst_n`` and ``axi_rst_n`` may be
-asserted and released at any time, each for at least 8 ``clk`` cycles.
-
-5. Link round trip
-==================
-
-A flit's credit returns to its sender 19 + 2F cycles after it is sent,
-where F is the one-way flight of the link outside the two units in
-cycles. The 128 far-end credits carry full rate up to 2F = 106 cycles
-(132 ns), and the 256-entry replay buffer covers twice that.
-
-The reset guard of the specification (section 3.2) lasts 512 cycles, so
-the round trip 19 + 2F must stay below 512 cycles (2F at most 492 cycles,
-615 ns). A longer link could let an init flit from before a reset
-complete the new init exchange.
-
-6. Power
+1. Block
 ========
 
-The block's supply pins are its M9 straps, and M8 and M9 carry power from
-above. The block is held to a static IR drop of 3% per rail from those
-pins, so the level above must keep its own drop within the share of the
-port's budget that remains.
+Braeburn-LLR is one flat hard block, ``braeburn_llr``, on ASAP7 with RVT
+and LVT cells and twelve memory macros. Its outline is 239.44 x 121.88 um
+with the long edge to the south (run pass-5). It abuts the port's PCS on
+its south edge and the switch buffers on its north edge. The AXI4-Lite
+pins are on the west edge, and the clock, reset and scan pins on the
+east edge. Every figure below comes from the signed-off run pass-5 or
+from the check of its hand-off views, run views-1.
+
+2. Pins and layers
+==================
+
+Every signal pin is a 0.024 x 0.384 um rectangle on the die edge, on M5
+along the north and south edges and on M4 along the east and west edges.
+A pin is reached from outside the block on its own layer. The pins of
+each edge are listed below (views-1, from the LEF).
+
+.. table:: Signal pins by edge
+
+   ======  =====  =====  ==============================================
+   Edge    Layer  Pins   Ports
+   ======  =====  =====  ==============================================
+   south   M5     1064   ``pcs_tx_*``, ``pcs_rx_*``, ``pcs_lane_ok``
+   north   M5     1028   ``sw_tx_*``, ``sw_rx_*``
+   west    M4     109    ``s_axi_*``, ``axi_clk_en``, ``axi_rst_n``,
+                         ``axi_irq``
+   east    M4     36     ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``,
+                         ``scan_in``, ``scan_out``
+   ======  =====  =====  ==============================================
+
+The block routes on M1 to M7, which the abstract obstructs over the whole
+outline except for a notch of the layer's spacing around each pin. M8
+and M9 carry only the block's supply straps, which are its VDD and VSS
+pins (section 7). Chip-level routing may cross the block on M8 and M9
+between the straps.
+
+3. Clocks
+=========
+
+``clk`` runs at 800 MHz (1.25 ns). The AXI side runs on ``axi_clk``,
+which the block's own clock gate derives from ``clk`` with the enable
+``axi_clk_en``. The port's clock controller must drive ``axi_clk_en``
+high in every second ``clk`` cycle, as a ``clk`` input within the budget
+of section 6, and must gate the AXI master's clock with the same phase,
+so that both ends of the AXI link see the same ``axi_clk`` edge. Both
+clocks, and therefore ``axi_clk_en``, must run while either reset is
+asserted.
+
+The block's clock tree adds the insertion delays below between the
+``clk`` pin and its registers. They are the mean arrivals against which
+the port budgets count (pass-5, sign-off, mode func). The port registers
+lie within 29.6 ps of the ``clk`` mean at SS, against the
+specification's 62.5 ps (5% of the period).
+
+.. table:: Mean clock arrival at the registers, from the clk pin
+
+   =========  ========  ========  ========
+   Clock      SS        TT        FF
+   =========  ========  ========  ========
+   clk        406.0 ps  301.8 ps  243.5 ps
+   axi_clk    432.5 ps  323.4 ps  261.9 ps
+   =========  ========  ========  ========
+
+4. Resets
+=========
+
+Each domain has an active-low asynchronous reset, which the block
+synchronizes with two flip-flops in that domain. The resets may be
+asserted and released at any time and in either order. The switch
+shares ``rst_n`` with the block. In mode shift ``scan_mode`` holds both
+synchronized resets inactive.
+
+.. table:: Reset inputs
+
+   =============  ==================  =====================================
+   Reset          Minimum length      Effect
+   =============  ==================  =====================================
+   ``rst_n``      8 ``clk`` cycles    every ``clk`` register: link in
+                                      INIT, buffers empty, counters
+                                      cleared, no lane active
+   ``axi_rst_n``  8 ``clk`` cycles    AXI slave idle, configuration and
+                  (4 ``axi_clk``      interrupt state at their defaults,
+                  edges)              ``axi_irq`` low
+   =============  ==================  =====================================
+
+For 512 cycles after ``rst_n`` the block ignores received control flits
+(the specification, section 3.2). The link's round trip, 19 + 2F cycles
+where F is the one-way flight outside the two units, must therefore stay
+below 512 cycles, which allows 2F of at most 492 cycles (615 ns). The
+128 far-end credits carry full rate up to 2F = 106 cycles (132 ns).
+
+5. PCS and switch
+=================
+
+The receiver derives width, lane order and flit alignment from the
+per-lane valid and start bits alone, so the PCS must meet the rules
+below (the specification, sections 5.2 and 5.3).
+
+* Each active transmit lane has ``pcs_tx_valid`` high in every word
+  cycle and ``pcs_tx_start`` high in the first word of a flit. Inactive
+  lanes have valid, start and data at 0.
+* The PCS carries each lane word's valid and start bits to the far end
+  in its block header and delivers them on ``pcs_rx_valid`` and
+  ``pcs_rx_start`` with the word.
+* Words of one lane keep their order, and the words of one flit reach
+  the receive pins in the same cycle on every lane that carries them.
+* ``pcs_lane_ok`` is low for a lane whose receive path cannot be
+  trusted. The block masks the lane at once and reports it to the far
+  end.
+
+Both switch links are credit based. The switch sends on ``sw_tx_*`` only
+with a credit in hand, and the six ingress entries carry full rate when
+``sw_tx_valid`` follows a ``sw_tx_credit`` pulse by at most 4 cycles at
+the pins. On ``sw_rx_*`` the switch returns one ``sw_rx_credit`` pulse
+for each entry that it frees, starting after ``rst_n``, with at most 255
+outstanding.
+
+6. Port timing
+==============
+
+Every port budget counts from the mean clock arrival at the block's
+registers (section 3), not from the ``clk`` pin. Hold was closed
+against a minimum input delay of 0 from that mean arrival: an input may
+change no earlier than the mean arrival, and an output changes no
+earlier than it. A neighbour that launches or captures on a clock
+skewed from the block's mean must absorb that skew itself. The budgets
+below are those of the signed-off constraints, with a BUFx4_ASAP7_75t_R
+driving every input and 5 fF on every output.
+
+.. table:: Port budgets, mode func
+
+   ========  =========  =====  ==============================================
+   Clock     Max delay  Min    Ports
+   ========  =========  =====  ==============================================
+   clk       550 ps     0      ``pcs_rx_*`` and ``pcs_lane_ok`` in,
+                               ``pcs_tx_*`` out
+   clk       600 ps     0      ``sw_tx_valid``, ``sw_tx_flit`` and
+                               ``sw_rx_credit`` in, ``sw_tx_credit``,
+                               ``sw_rx_valid`` and ``sw_rx_flit`` out
+   axi_clk   1100 ps    0      ``s_axi_*`` in and out, ``axi_irq`` out
+   clk       550 ps     0      ``axi_clk_en``, ``scan_en``, ``scan_mode``
+                               and ``scan_in`` in, ``scan_out`` out
+   none      550 ps     none   ``rst_n``
+   none      1100 ps    none   ``axi_rst_n``
+   ========  =========  =====  ==============================================
+
+The resets are bounded from the pin to the first synchronizer stage only.
+``axi_clk`` has a period of 2.5 ns. In mode shift, at a 10 ns period,
+every port has 4400 ps and a minimum of 0 against ``clk``.
+
+7. Power
+========
+
+The block's supply pins are its VDD and VSS straps, 1.6 um wide at a
+21.6 um pitch, vertical on M9 and horizontal on M8, and the power comes
+from above. Alone, with ideal supplies at its M9 pins, the block drops
+1.93% (13.5 mV) on VSS and 1.56% (10.9 mV) on VDD, against the
+specification's 3% per rail (pass-5, sign-off, static). A chip-level
+grid adds its own drop from the bumps to those pins, so the sum must fit
+the chip's budget.
+
+The block draws 101.3 mW at the activity of the workload test, in mode
+func at TT (pass-5, sign-off). The memories take 73.0 mW of it, the clock
+network 5.1 mW, registers 9.2 mW and logic 14.1 mW. The memories have
+typical-only timing and power views, and the activity leaves out
+glitches, so the power and the IR drop are estimates.
+
+8. Views
+========
+
+``make views`` writes the hand-off views to ``build/flow/views``, and
+``make signoff-vt`` adds the threshold mix. Each file says what wrote it,
+and ``braeburn_llr_views.md5`` lists their checksums. Run views-1 read
+every view back once, as listed below.
+
+.. table:: Hand-off views
+
+   ==============================  ========================================  ========================================
+   File                            Contents                                  Check (views-1)
+   ==============================  ========================================  ========================================
+   ``braeburn_llr.gds``            the layout as signed off, memories as     the same bytes as pass-5's sign-off
+                                   empty cells as the kit ships them         input
+   ``braeburn_llr.lef``            abstract: pins, M1 to M7 obstructions,    read beside a top that holds the block:
+                                   VDD and VSS on M8 and M9                  2237 pins, each on its edge and
+                                                                             uncovered, every netlist port present
+   ``braeburn_llr_<corner>.lib``   timing models at SS, TT and FF, arcs      three arcs within 2.2 ps of the flat
+                                   from the ``clk`` pin                      block at SS and FF
+   ``braeburn_llr.v``              netlist without fill, decap and taps      73,485 instances of 117 masters, as
+                                                                             in the database
+   ``braeburn_llr_<corner>.spef``  parasitics of the final database at SS,   the same nets and values as sign-off's
+                                   TT and FF                                 extraction
+   ``braeburn_llr_<mode>.sdc``     constraints of modes func and shift,      no warning, worst slacks within 6 ps
+                                   read without sign-off's procedures        of the committed SDC at every corner
+   ``braeburn_llr_vt_mix.txt``     cells and area by threshold, synthesis    no SLVT cell in any of 24 files
+                                   to the final database
+   ==============================  ========================================  ========================================
+
+The timing models hold the block as timed from its ``clk`` pin with an
+ideal edge there, without derates, clock uncertainty or input drivers,
+so the chip's own clock driver and margins apply on top. At SS the
+sign-off settings (5% derates and a BUFx4 on ``clk``) make the
+clock-to-output arcs 71 to 75 ps longer than the model's. The AXI arcs
+also count from ``clk``, since a model cannot name the block's inner
+``axi_clk``: the chip must time the AXI ports as two-cycle paths, with
+``axi_clk`` generated from the same ``axi_clk_en`` phase. Arcs through
+the memories rest on their typical-only views and are estimates.
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the
+same extraction under each corner's name, as sign-off times them. The
+hand-off SDC is for timing the block's netlist with its SPEF. It names
+one reference register for all three corners, where sign-off picks the
+one nearest the mean at each corner, so port slacks differ from
+sign-off's by up to 6 ps. In mode shift the clock gates must be read
+without the condition ``(ENA) + (!ENA * SE)`` on their clock delay arcs,
+as sign-off and the views stage read them: with ``scan_en`` held at 1,
+OpenSTA otherwise leaves every gated register unclocked.

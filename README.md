@@ -69,8 +69,9 @@ Debian package rumur. `build/` may be a link to a cache folder.
 ## Documents
 
 The specification, the interface (ports and registers), the integration
-notes and the design review table are in `doc/`. Run records are in
-`runs/`, with the run table in `runs/runs.rst`.
+notes with the hand-off views and the design review table are in
+`doc/`. Run records are in `runs/`, with the run table in
+`runs/runs.rst`.
 
 ## Open items
 
