@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift, reset X and clock tree checks
+# checks.mk : scan shift, reset X, clock tree and hold cell checks
 # ============================================================================
 
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -24,7 +24,16 @@ RESET_XSIM_RUN   = $(CHECKS_SCRIPTS)/reset_xsim $(CHECKS_NETLIST) --out $(CHECKS
 CLOCK_REPORT_RUN = $(CHECKS_SCRIPTS)/clock_report $(CHECKS_ODB) $(CHECKS_SPEF) \
                    --max-skew-ps $(CHECKS_MAX_SKEW_PS) --out $(CHECKS_OUT)/clock_report
 
-.PHONY: scan-shift reset-xsim clock-report own-checks own-checks-selftest
+# Hold repair cells by class, on a routed database and the folder of its
+# SS, TT and FF parasitics. HOLD_RUN names the run in the table's first line.
+HOLD_ODB      ?= $(CHECKS_ODB)
+HOLD_SPEF     ?= $(CHECKS_PROJECT)/build/signoff/braeburn_llr/parasitics
+HOLD_PLATFORM ?= $(CHECKS_PROJECT)/build/flow/platform/asap7
+HOLD_RUN      ?=
+HOLD_OUT      ?= $(CHECKS_OUT)/hold_classes
+HOLD_CLASSES   = $(CHECKS_SCRIPTS)/hold_classes --platform $(HOLD_PLATFORM) $(if $(HOLD_RUN),--run $(HOLD_RUN))
+
+.PHONY: scan-shift reset-xsim clock-report own-checks own-checks-selftest hold-classes hold-classes-selftest
 
 # -------------------------------------------------------------- checks --
 scan-shift:
@@ -35,6 +44,9 @@ reset-xsim:
 
 clock-report:
 	$(CLOCK_REPORT_RUN)
+
+hold-classes:
+	$(HOLD_CLASSES) $(HOLD_ODB) $(HOLD_SPEF) --out $(HOLD_OUT)
 
 # Every check runs even after one has failed.
 own-checks:
@@ -70,3 +82,15 @@ own-checks-selftest:
 	grep -q 'has no clock tree' $(CHECKS_BAD)/clock_flat.log
 	! $(CHECKS_SCRIPTS)/clock_report $(CHECKS_BAD)/missing.odb > $(CHECKS_BAD)/clock_missing.log 2>&1
 	@echo "own-checks-selftest: every bad case failed as it must"
+
+# The table must not come out of a parasitics folder that lacks FF.spef or
+# whose FF.spef is cut short.
+hold-classes-selftest:
+	@mkdir -p $(CHECKS_BAD)
+	$(CHECKS_CASES)/hold_spef_bad.sh missing $(HOLD_SPEF) $(CHECKS_BAD)/spef_missing
+	! $(HOLD_CLASSES) $(HOLD_ODB) $(CHECKS_BAD)/spef_missing --out $(CHECKS_BAD)/hold_missing > $(CHECKS_BAD)/hold_missing.log 2>&1
+	grep -q 'FAIL (no parasitics .*/FF.spef)' $(CHECKS_BAD)/hold_missing.log
+	$(CHECKS_CASES)/hold_spef_bad.sh cut $(HOLD_SPEF) $(CHECKS_BAD)/spef_cut
+	! $(HOLD_CLASSES) $(HOLD_ODB) $(CHECKS_BAD)/spef_cut --out $(CHECKS_BAD)/hold_cut > $(CHECKS_BAD)/hold_cut.log 2>&1
+	grep -q 'session FF: .*loaded drivers have no parasitics' $(CHECKS_BAD)/hold_cut.log
+	@echo "hold-classes-selftest: both bad parasitics folders failed as they must"

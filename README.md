@@ -61,6 +61,7 @@ Debian package rumur. `build/` may be a link to a cache folder.
 | `make bench`, `make bench-selftest` | the testbench on the RTL, and the bench on two broken copies of the RTL, where it must fail |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | the flow stages, each rerun when its inputs' content changes; `eco` repairs slew, load and hold on the routed database's extracted parasitics; `views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC to `build/flow/views` |
 | `make own-checks`, `make own-checks-selftest` | scan shift through every chain, the four-state reset simulation and the clock tree report on the final database, and each on its bad case |
+| `make hold-classes`, `make hold-classes-selftest` | the hold repair cells of the final database by class, with their delay and the hold slack at SS, TT and FF, and the table's refusal of a parasitics folder without a whole FF corner |
 | `make place-report`, `grt-picture`, `final-picture` | placement figures and picture, the global-route usage map, the layout picture |
 | `make model`, `make model-original` | the Murphi protocol models with the specified rules, and with the earlier rules that fail |
 
