@@ -38,3 +38,6 @@ out fill, taps and macros.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run
 (pass-5), as the sign-off command's ``--record`` option writes them.
+
+``hold_classes_pass5.txt`` sorts pass-5's hold cells by the paths they
+serve and times each class at SS, TT and FF (``make hold-classes``).
