@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift, reset X, clock tree and hand-off view checks
+# checks.mk : scan shift, reset X, clock tree, hold cell and view checks
 # ============================================================================
 
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -11,9 +11,9 @@ CHECKS_OUT     ?= $(CHECKS_PROJECT)/build/checks
 CHECKS_NETLIST     ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_ODB         ?= $(CHECKS_RESULTS)/6_final.odb
 CHECKS_SPEF        ?= $(CHECKS_RESULTS)/6_final.spef
-# The tree's own target, a tenth of the clk period over every register and
-# memory clock pin (specification section 9.1).
-CHECKS_MAX_SKEW_PS ?= 125
+# The tree's own target over every register and memory clock pin at SS
+# and FF (specification, section 9.1).
+CHECKS_MAX_SKEW_PS ?= 62.5
 
 # The views are checked against the final database and sign-off's own
 # parasitics of each corner.
@@ -32,7 +32,17 @@ CLOCK_REPORT_RUN = $(CHECKS_SCRIPTS)/clock_report $(CHECKS_ODB) $(CHECKS_SPEF) \
 VIEWS_CHECK_RUN  = $(CHECKS_SCRIPTS)/views_check --views $(CHECKS_VIEWS) --results $(CHECKS_RESULTS) \
                    --parasitics $(CHECKS_PARASITICS) --platform $(CHECKS_PLATFORM)
 
-.PHONY: scan-shift reset-xsim clock-report own-checks own-checks-selftest views-check views-selftest
+# Hold repair cells by class, on a routed database and the folder of its
+# SS, TT and FF parasitics. HOLD_RUN names the run in the table's first line.
+HOLD_ODB      ?= $(CHECKS_ODB)
+HOLD_SPEF     ?= $(CHECKS_PROJECT)/build/signoff/braeburn_llr/parasitics
+HOLD_PLATFORM ?= $(CHECKS_PROJECT)/build/flow/platform/asap7
+HOLD_RUN      ?=
+HOLD_OUT      ?= $(CHECKS_OUT)/hold_classes
+HOLD_CLASSES   = $(CHECKS_SCRIPTS)/hold_classes --platform $(HOLD_PLATFORM) $(if $(HOLD_RUN),--run $(HOLD_RUN))
+
+.PHONY: scan-shift reset-xsim clock-report own-checks own-checks-selftest hold-classes hold-classes-selftest \
+        views-check views-selftest
 
 # -------------------------------------------------------------- checks --
 scan-shift:
@@ -43,6 +53,9 @@ reset-xsim:
 
 clock-report:
 	$(CLOCK_REPORT_RUN)
+
+hold-classes:
+	$(HOLD_CLASSES) $(HOLD_ODB) $(HOLD_SPEF) --out $(HOLD_OUT)
 
 # Every check runs even after one has failed.
 own-checks:
@@ -77,7 +90,23 @@ own-checks-selftest:
 	! $(CHECKS_SCRIPTS)/clock_report $(CHECKS_BAD)/clock_flat.odb --out $(CHECKS_BAD)/clock_flat > $(CHECKS_BAD)/clock_flat.log 2>&1
 	grep -q 'has no clock tree' $(CHECKS_BAD)/clock_flat.log
 	! $(CHECKS_SCRIPTS)/clock_report $(CHECKS_BAD)/missing.odb > $(CHECKS_BAD)/clock_missing.log 2>&1
+	! $(CHECKS_SCRIPTS)/clock_report $(CHECKS_ODB) $(CHECKS_SPEF) --max-skew-ps 1000 --max-utilization-pct 10 \
+	    --max-hold-cells 10 --out $(CHECKS_BAD)/clock_limits > $(CHECKS_BAD)/clock_limits.log 2>&1
+	grep -q 'utilization .* over 10%' $(CHECKS_BAD)/clock_limits/clock_report.txt
+	grep -q 'hold-repair cells over 10' $(CHECKS_BAD)/clock_limits/clock_report.txt
 	@echo "own-checks-selftest: every bad case failed as it must"
+
+# The table must not come out of a parasitics folder that lacks FF.spef or
+# whose FF.spef is cut short.
+hold-classes-selftest:
+	@mkdir -p $(CHECKS_BAD)
+	$(CHECKS_CASES)/hold_spef_bad.sh missing $(HOLD_SPEF) $(CHECKS_BAD)/spef_missing
+	! $(HOLD_CLASSES) $(HOLD_ODB) $(CHECKS_BAD)/spef_missing --out $(CHECKS_BAD)/hold_missing > $(CHECKS_BAD)/hold_missing.log 2>&1
+	grep -q 'FAIL (no parasitics .*/FF.spef)' $(CHECKS_BAD)/hold_missing.log
+	$(CHECKS_CASES)/hold_spef_bad.sh cut $(HOLD_SPEF) $(CHECKS_BAD)/spef_cut
+	! $(HOLD_CLASSES) $(HOLD_ODB) $(CHECKS_BAD)/spef_cut --out $(CHECKS_BAD)/hold_cut > $(CHECKS_BAD)/hold_cut.log 2>&1
+	grep -q 'session FF: .*loaded drivers have no parasitics' $(CHECKS_BAD)/hold_cut.log
+	@echo "hold-classes-selftest: both bad parasitics folders failed as they must"
 
 # -------------------------------------------------------- hand-off views --
 views-check:
