@@ -503,10 +503,13 @@ is sized for M5 wires. They keep the layers' own width, because the
 width tables of M4 to M7 allow only the minimum and five times it. The constraints are read again once the
 tree stands, so that port delays count from its mean arrival.
 
-The tree's target is a skew of at most 125 ps, a tenth of the period,
-over every register and memory clock pin at each corner, with the
-registers on port paths within 62 ps of the mean arrival. Hold repair
-covers the rest.
+The tree's target is a skew of at most 62.5 ps, a twentieth of the
+period, at SS and at FF over every register and memory clock pin as the
+clock report measures it (the rising edge midway between early and late,
+counted from the ``clk`` port with its driving cell), with the registers
+on port paths within 62 ps of the mean arrival. The tree is built for an
+insertion delay of about 400 ps at SS and 240 ps at FF, and its clock
+pin slew stays within 60 ps. Hold repair covers the rest.
 
 The tree builder delays the AXI clock gate behind a chain of delay
 buffers, which left every ``axi_clk`` register about 450 ps behind the
@@ -526,6 +529,14 @@ still more than 15 ps before it gets a buffer between its driver and its
 registers. Registers moved later need more hold delay on their input
 ports, which is why the target lies below the mean. The ``axi_clk``
 branch is left alone.
+
+9.2 Hold repair and utilization
+-------------------------------
+
+The outline stays within 29,200 um2 of die area. The final database holds
+at most 8,000 hold-repair cells, and its utilization of cells and macros
+over the core stays within 60%. Input ports are closed against a minimum
+input delay of 0 from the mean clock arrival.
 
 10. Protocol models
 ===================

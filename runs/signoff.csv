@@ -3,16 +3,16 @@ braeburn_llr,bench_ack_latency_cycles,8
 braeburn_llr,bench_rx_gbps,409.6
 braeburn_llr,bench_tx_gbps,409.6
 braeburn_llr,bench_tx_latency_cycles,5
-braeburn_llr,cell_area_um2,9269.28
+braeburn_llr,cell_area_um2,9268.51
 braeburn_llr,core_area_um2,27614.4
 braeburn_llr,die_area_um2,29182.9
 braeburn_llr,excepted_endpoints,40
 braeburn_llr,exceptions,12
-braeburn_llr,hold_slack_ns,0.005125
+braeburn_llr,hold_slack_ns,0.00394
 braeburn_llr,max_delays_ns,6.05
 braeburn_llr,period_ns,1.25
-braeburn_llr,power_mw,101.313
-braeburn_llr,setup_slack_ns,0.025575
+braeburn_llr,power_mw,101.316
+braeburn_llr,setup_slack_ns,0.029396
 braeburn_llr,synth_cells,52932
 braeburn_llr,timed_endpoints,37038
-braeburn_llr,wire_length_um,480929
+braeburn_llr,wire_length_um,480907

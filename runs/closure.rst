@@ -1,0 +1,331 @@
+===========================================
+Runs hold-1 to pass-7: closure at the cause
+===========================================
+
+1. What was run
+===============
+
+Four trials started from pass-5's inputs and ran to global routing on 4
+threads, each adding one change to the one before (hold-1, scan-2, axi-1,
+scan-3). Two more trials changed the memories' place on the clock tree
+and were stopped after the tree (mem-1, mem-2). Their figures are the
+flow's own, on global-route or placement parasitics.
+
+* pass-6 and pass-7: ``make signoff`` from two clean clones of commit
+  a73082a, side by side, with empty home and build folders, each as one
+  command on the pinned 7 threads.
+* pass-8: the same from a clean clone of commit 2675dbd.
+* eco-3: the repair stage of commit 1d75f5a on pass-6's routed database.
+* The clock tree stage twice on scan-3's placed database, 4 threads.
+* ``scripts/hold_classes`` on pass-5's and pass-7's databases, each
+  corner in a session of its own with sign-off's parasitics
+  (``hold_classes_pass5.txt``, ``hold_classes_pass7.txt``).
+* pass-9: release 1.0, ``make signoff`` from a clean clone of the release
+  commit, which keeps pass-5's flow (section 7).
+
+The closure's commits, 65305f9 to 1d75f5a, stand on the branch
+``closure``; section 6 says why they are not in the release.
+
+2. Hold-repair cells
+====================
+
+2.1 Classes before
+------------------
+
+pass-5's 17,599 hold cells fall into the classes below
+(``hold_classes_pass5.txt``, generated). Need is the hold slack that an
+endpoint would have at FF without its hold cells, negated.
+
+.. table:: pass-5, hold cells by class at FF
+
+   ==============================  ======  ==========  =============
+   Class                           Cells   Endpoints   Need, worst
+   ==============================  ======  ==========  =============
+   (1) behind input ports          5,617   11,471      57.9 ps
+   (2) scan hops in one group        798      574      53.6 ps
+   (3) scan hops between groups    7,167    3,267      76.0 ps
+   (4) memory inputs               2,514      941      73.2 ps
+   (5) other register paths        1,502      742      63.7 ps
+   ==============================  ======  ==========  =============
+
+Three causes stood out. The repair built its delay from BUFx2 cells,
+since the platform's don't-use list bars the kit's hold buffers with
+every other ``*xp*`` cell. The chains crossed clock-gate branches on 3,437
+of their 8,128 hops. And with both corners loaded, the flow's timer put
+every ``axi_clk`` register 145.7 ps late at FF (its late arrival 425.3
+against 279.6 ps in an FF-only session), so 211 hold endpoints into the
+AXI registers, 163 of them from input ports, read 145 ps worse than
+sign-off sees them, and 1,418 hold cells lay on their paths. The AXI
+inputs kept 209.5 ps of hold slack in the median at FF.
+
+2.2 Classes after
+-----------------
+
+pass-7's 4,273 hold cells fall into the same classes as follows
+(``hold_classes_pass7.txt``): 1,736 behind input ports, 982 on scan hops
+inside one group, none on hops between groups, 1,384 before memory
+inputs and 171 on other register paths. The two-corner check finds no
+AXI endpoint worse in the two-corner session than at FF alone (352
+endpoints). At FF, 901 of 1,038 input ports keep more than 20 ps of hold
+slack, with 1,502 cells: an HB4xp67 adds about 34 ps at a step.
+
+2.3 Changes and trials
+----------------------
+
+Each trial below adds one change to the row above it, and the last
+column is where the flow's own repair ended at global route (hold, then
+setup, on global-route parasitics).
+
+.. table:: Trials from pass-5's inputs, at global route
+
+   ========  =========================================  ==========  ==========  =======  ======  =====================
+   Run       Change                                     Hold cells  Hold cells  Latches  Util.   Repair ended at
+                                                        after tree  after GRT
+   ========  =========================================  ==========  ==========  =======  ======  =====================
+   pass-5    as signed off                              13,502      17,589      0        61.95%  +10.0 / +0.25 ps
+   hold-1    HB1xp67 to HB4xp67 allowed from the        6,782       7,925       0        60.23%  -135.4 / -5.9 ps
+             tree on; scan ports timed over the shift
+             period
+   scan-2    chains by clock group, lockup latches      4,136       5,259       17       59.33%  -67.8 / -0.25 ps
+   axi-1     AXI registers timed on clk in the flow     3,896       5,564       17       59.50%  -72.8 / +11.0 ps
+   scan-3    clock gates over 500 registers split;      3,661       4,256       20       58.96%  +10.0 / -0.66 ps
+             synthesis in two processes
+   ========  =========================================  ==========  ==========  =======  ======  =====================
+
+The hold buffers came first. The resizer picks the buffer with the most
+hold delay per area, which among the kit's cells is HB4xp67: about 34 ps
+at FF for 0.102 um2, against 13 ps for 0.073 um2 of BUFx2. hold-1 cut the
+cells by 55%, but its repair after the tree stopped at -126 ps on
+``u_csr.s_axi_rdata[2]``, and so did scan-2's.
+
+That stop was the two-corner latency. With SS and FF loaded together, the
+timer gives the generated ``axi_clk`` the slow corner's latency up to its
+gate at FF too. An HB4xp67 costs about 67 ps at SS, and 145 ps of false
+hold need at FF cannot be met without breaking setup at SS, where BUFx2
+chains had reached it in pass-5 at the cost of the AXI inputs' 209.5 ps
+of excess. flow.sdc now times the AXI registers on ``clk`` through their
+gate, with a second period on paths that start and end on the AXI side,
+so that each corner has its own latency. On pass-5's database the AXI
+registers' FF arrival then reads the same, to 0.0 ps, in an FF-only and a
+two-corner session (352 endpoints). Repair after the tree finished at
++10 ps in axi-1 and scan-3.
+
+The chains now run clock group by clock group. A group is the registers
+of one gate, or of the free tree, and each run of a group inside a chain
+is laid in an even number of strips, so that it starts and ends on its
+east side, toward the scan ports. A DLLx1 lockup latch on the launching
+group's clock sits at each of the 20 changes of group, so those hops need
+no hold delay. The scan ports are timed over the 10 ns shift period, as
+in sign-off's mode shift: timed over one functional period, scan-1's
+chain that ended 230 um from its port had missed setup by 224 ps.
+
+Splitting the transmit framer's gate (1,602 registers) into four by
+location, in scan-3, is a clock tree change (section 3), and it also
+left repair the fewest cells. axi-1, without it, ended global route with
+a hold miss of -72.8 ps on a scan hop into ``u_tx_ingress``.
+
+The input ports keep their budget: a minimum input delay of 0 from the
+mean clock arrival. In pass-5 the worst need behind a port was 70.0 ps at
+SS, 62.1 ps at TT and 57.9 ps at FF (``hold_classes_pass5.txt``, section
+3), and repair left the PCS lanes' ports 19.1 ps in the median at FF.
+
+3. Clock tree
+=============
+
+pass-5's tree spread 101.7 ps over its registers at SS. The transmit
+framer's gate alone spread 97 ps: its 1,602 registers covered 130 x 85 um,
+against 20 to 30 ps below each of the 448-register gates. flow/
+gate_split.tcl now splits a gate over 500 registers into one clone for
+each cluster of its registers, at the cluster's centre, before the chains
+are stitched. On scan-3's tree, on placement parasitics, the registers
+then spread 55.9 ps at SS and 41.5 ps at FF.
+
+The memories did not follow. The builder hangs their clock pins on a
+tree of its own, and on scan-3's tree the receive buffer's memories
+arrived at 442 ps against 397 ps for the latest register at SS. Two
+further attempts made them later, and both were stopped after the tree:
+
+* mem-1 moved each late memory clock pin up the tree one buffer level at
+  a time. The pins ended on trunk nets far from their macros, and the
+  latest memory arrived at 625 ps.
+* mem-2 held the memory pins off the tree while it was built, then hung
+  each on the nearest leaf of the free tree, and lifted the early side to
+  6 ps below the mean. The replay memories' pins lie on the top edge,
+  60 um from the nearest register leaf, and arrived up to 499 ps; the
+  registers spread 80.9 ps.
+
+The flow therefore keeps scan-3's tree, and the skew target stands open
+with pass-7's figure (section 5).
+
+4. pass-6 and pass-7: two clean runs of one commit
+==================================================
+
+Both runs rebuilt commit a73082a from clean clones in two folders, side
+by side on 7 threads each, and took 8,562 and 8,478 s (the release
+candidate pass-8 shared the cores for their last hour). Their netlists,
+placed databases and clock tree databases were byte-identical, and the
+tree database was also identical to scan-3's, built on 4 threads. The
+clock tree stage, run twice on scan-3's placed database, gave the same
+database both times. Sign-off gave the same figures in both runs:
+
+.. table:: pass-6 and pass-7, from sign-off's report and the own checks
+
+   ====================================  ==============================
+   Figure                                pass-6 = pass-7
+   ====================================  ==============================
+   setup, func, SS / TT / FF             +0.015 / +0.215 / +0.313 ns
+   setup, shift, SS                      +4.355 ns
+   hold, SS / TT / FF, both modes        +0.029 / +0.015 / +0.005 ns
+   port registers around the mean        86.5 ps (limit 62.5), FAIL
+   clock pin slew at TT                  355.1 ps (limit 60), FAIL
+   slew at SS                            363 ps on 7 pins (limit 320),
+                                         FAIL
+   power / IR drop                       99.3 mW / 1.92% (13.4 mV)
+   wire length                           476,083 um
+   cell area / placed cells              8,440 um2 / 60,346
+   hold-repair cells                     4,273 (3,661 after the tree,
+                                         595 after global route, 17 in
+                                         the repair stage)
+   lockup latches                        20
+   utilization (own)                     59.06%, 59.66% with taps
+   own clock report, clk skew            117.5 ps SS, 111.5 ps FF
+   ====================================  ==============================
+
+Sign-off failed on the clock tree. The leaf that drives twelve
+``u_tx_ingress.entry[1]`` registers on the top rows spans 32 um, but its
+route ran over about 220 um in 171 segments, and its far registers saw
+363 ps of slew at SS. Twenty clock pins of such leaves passed 60 ps at
+TT, and they arrived up to 82 ps after the mean. The north edge holds the
+flit-link pins on M5, the lowest clock layer, and the input buffers and
+hold cells of those ports crowd the rows below them, so leaves there
+detour. pass-5 had no leaf of this kind, on another placement.
+
+Commit 949f7d2 split such nets in the repair stage: a clock net with
+more than 60 ps of slew at SS gives its farther half of sinks a copy of
+its driver at their centre. On pass-6's database the rule takes 17 nets.
+Split after hold repair, it left an input path to
+``u_tx_ingress.entry[5][345]`` 99 ps short of setup at SS, because its
+four HB4xp67 cells had been sized for the late clock, so commit 1d75f5a
+split first and repaired setup ahead of hold (section 5).
+
+5. Repair-stage split and pass-8
+================================
+
+eco-3 ran the new repair stage of commit 1d75f5a on pass-6's routed
+database. It split the 17 nets, the setup repair that followed found the
+one endpoint at -100.2 ps, and its first move stopped the session::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The split nets carry no global route while the incremental route is
+open, and the setup repair asks for one. A run of that commit from a
+clean clone was stopped before it reached the stage.
+
+pass-8 rebuilt commit 2675dbd from a clean clone (relative library paths
+in synthesis, so another netlist and placement than pass-6's, and the
+repair stage without the split) in 8,777 s, and sign-off failed on slack
+and clocks:
+
+.. table:: pass-8, from sign-off's report and the own checks
+
+   ====================================  ==============================
+   Figure                                pass-8
+   ====================================  ==============================
+   setup, func, SS / TT / FF             -0.104 / +0.143 / +0.279 ns,
+                                         FAIL at SS (43 endpoints)
+   hold, SS / TT / FF, both modes        +0.028 / +0.014 / +0.006 ns
+   port registers around the mean        76.3 ps (limit 62.5), FAIL
+   clock pin slew at TT                  234.0 ps on one pin, FAIL
+   power / IR drop                       99.4 mW / 1.92%
+   hold-repair cells / utilization       4,467 / 59.16%
+   own clock report, clk skew            98.0 ps SS, 89.1 ps FF
+   ====================================  ==============================
+
+Its worst path runs from ``sw_tx_flit[344]`` through four HB4xp67 cells
+and the port's BUFx2 to ``u_tx_ingress.entry[3][344]``::
+
+   0.6000    0.9590 v input external delay
+   0.1702    1.1333 v hold13486/Y (HB4xp67_ASAP7_75t_R)
+   0.1696    1.3029 v hold11745/Y (HB4xp67_ASAP7_75t_R)
+   0.1347    1.4377 v hold13487/Y (HB4xp67_ASAP7_75t_R)
+   0.0546    1.4923 v input862/Y (BUFx2_ASAP7_75t_R)
+   0.1117    1.6040 v hold13488/Y (HB4xp67_ASAP7_75t_R)
+                                        -0.1038   slack (VIOLATED)
+
+The four cells add 587 ps at SS behind the flit link's 600 ps budget,
+where each gives about 34 ps of hold at FF: on a slow input slope an
+HB4xp67 costs up to five times its FF delay at SS. At global route the
+flow's repair had ended at +1.7 ps of setup. One leaf
+on the north edge again passed the clock pin slew limit.
+
+6. Where the closure stands
+===========================
+
+The closure flow (commits 65305f9 to 1d75f5a, on the branch
+``closure``) takes the hold-repair cells from 17,599 to 4,273 and the
+routed utilization from 62.05% to 59.06%, and makes two runs of one
+commit identical. It has not given SIGNOFF PASS: its routed clock leaves
+on the north edge detour, which fails sign-off's clock slew and port
+skew checks, and on pass-8's placement the HB4xp67 chains on input ports
+left setup short at SS. Under the rule that a flow change lands only with
+its own SIGNOFF PASS, the release keeps pass-5's flow (pass-9, section 7).
+
+The next steps follow from the causes found here: keep clock leaves off
+the rows under the north edge's M5 pins (or give the tree's leaves their
+own layer there) before detailed routing, and bound the setup cost of
+hold repair on input ports at SS, where one HB4xp67 costs up to 150 ps on
+a slow input slope against 34 ps of hold at FF.
+
+7. pass-9: release 1.0
+======================
+
+Release 1.0 is commit c865de0: pass-5's flow with the hand-off views of run
+views-1, the Vt-mix report, the hold-class table and the clock report's
+new limits. ``make signoff`` from a clean clone of it, with empty home and
+build folders, as one command, took 7,107 s. Sign-off gave SIGNOFF
+PASS with 27 checks passed, the Vt check passed on 24 netlists and
+databases, and of the own checks the scan shift and the reset simulation
+passed while the clock report failed on the new targets. The repair
+stage did not need its DRT-1231 retry.
+
+.. table:: pass-9, from sign-off's report and the own checks
+
+   ====================================  ==============================
+   Figure                                pass-9
+   ====================================  ==============================
+   setup, func, SS / TT / FF             +0.029 / +0.292 / +0.360 ns
+   setup, shift, SS                      +4.245 ns
+   hold, SS / TT / FF, both modes        +0.016 / +0.011 / +0.004 ns
+   port registers around the mean        43.0 ps (limit 62.5)
+   clock pin slew at TT                  42.0 ps (limit 60)
+   power / IR drop                       101.3 mW / 1.93% (13.5 mV)
+   wire length                           480,907 um
+   cell area / placed cells              9,269 um2 / 73,467
+   die area                              29,182.9 um2 (goal 29,200)
+   hold-repair cells                     17,594 (target 8,000), FAIL
+   utilization (own)                     62.05% (target 60%), FAIL
+   own clock report, clk skew            107.0 ps SS, 89.6 ps FF (target 62.5), FAIL
+   ====================================  ==============================
+
+Its synthesis still has the faults of section 4, and its netlist
+differed from pass-5's in net names, but it gave the same hold-cell
+counts after the tree and global route (13,502 and 4,087).
+
+8. What failed or went unchecked
+================================
+
+* pass-6 and pass-7: SIGNOFF FAIL on clocks (port skew 86.5 ps, clock
+  pin slew 355.1 ps at TT) and electrical (slew 363 ps on 7 pins). The
+  own clock report failed on skew (117.5 ps SS, 111.5 ps FF).
+* eco-3 stopped with GRT-0703; the run of commit 1d75f5a was stopped.
+* mem-1 and mem-2 were stopped after the tree (section 3).
+* The skew target of 62.5 ps was met by no routed database: three
+  attempts (gate split, memory pins up the tree, memory pins on the
+  nearest register leaves) are listed in section 3.
+* Lockup latches were checked by the scan shift simulation on scan-3's
+  global-route database (16 chains of 509, 1 to 7 latches each, PASS)
+  and by pass-6's sign-off (structure, crossings, equivalence and shift
+  timing passed); not on a signed-off database.
+* The scan order was not refined by clock leaf after the tree.
+* The residual dependence of the mapping on the library path was found
+  by comparing netlists; its cause inside Yosys was not traced.
