@@ -63,6 +63,9 @@ Icarus Verilog, KLayout, the ASAP7 kit under `$PDK_ROOT` and the
 OpenROAD flow platform under `$FLOW_HOME`. `make model` also needs the
 Debian package rumur. `build/` may be a link to a cache folder.
 
+`make ci` took 595 s on a clean clone of commit cf67cb0 with an empty
+home folder (2 steps passed), its two steps running side by side.
+
 | Command | Does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, and beside them the flow through placement with its own checks and the early sign-off run; the goals wait for `make signoff`, since the outline's goal is measured on the routed database |
