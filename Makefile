@@ -23,7 +23,7 @@ ci:
 	 bash scripts/ci_step flow     $(MAKE) --no-print-directory flow-ci & \
 	 wait
 	@echo "ci: $$(( $$(date +%s) - $$(cat build/ci/start) )) s"
-	@bash scripts/ci_summary build/ci
+	@bash scripts/ci_summary build/ci function flow
 
 # The goals wait for make signoff, since the outline's goal is measured on
 # the routed database.
@@ -60,7 +60,7 @@ signoff:
 	@STEP_FOLDER=$(SIGNOFF_STEPS) bash scripts/ci_step vt       $(MAKE) --no-print-directory signoff-vt
 	@STEP_FOLDER=$(SIGNOFF_STEPS) bash scripts/ci_step own      $(MAKE) --no-print-directory own-checks
 	@echo "signoff: $$(( $$(date +%s) - $$(cat $(SIGNOFF_STEPS)/start) )) s, placement on $(shell awk '/NUM_CORES/ {print $$NF}' flow/config.mk) threads, later stages on $(FLOW_ROUTE_THREADS)"
-	@bash scripts/ci_summary $(SIGNOFF_STEPS)
+	@bash scripts/ci_summary $(SIGNOFF_STEPS) flow signoff vt own
 
 signoff-run:
 	signoff run $(SIGNOFF_CFG) -j 8 --record --out $(SIGNOFF_OUT)
