@@ -46,21 +46,23 @@ bench-selftest:
 	@echo "bench-selftest: the bench failed on both bad copies"
 
 # ------------------------------------------------------------ sign-off --
-# Every stage to GDS and the hand-off views, the sign-off command, and the
-# project's own checks. Each step records its verdict in build/signoff-steps,
-# and the target fails if any step failed.
+# Every stage to GDS and the hand-off views, the sign-off command, the
+# project's own checks and the views check, which compares the hand-off
+# views with sign-off's parasitics. Each step records its verdict in
+# build/signoff-steps, and the target fails if any step failed.
 SIGNOFF_OUT   := build/signoff/braeburn_llr
 SIGNOFF_STEPS := build/signoff-steps
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
 	@date +%s > $(SIGNOFF_STEPS)/start
-	@STEP_FOLDER=$(SIGNOFF_STEPS) bash scripts/ci_step flow     $(MAKE) --no-print-directory views
+	@STEP_FOLDER=$(SIGNOFF_STEPS) bash scripts/ci_step flow     $(MAKE) --no-print-directory views layout-picture
 	@STEP_FOLDER=$(SIGNOFF_STEPS) bash scripts/ci_step signoff  $(MAKE) --no-print-directory signoff-run
 	@STEP_FOLDER=$(SIGNOFF_STEPS) bash scripts/ci_step vt       $(MAKE) --no-print-directory signoff-vt
 	@STEP_FOLDER=$(SIGNOFF_STEPS) bash scripts/ci_step own      $(MAKE) --no-print-directory own-checks
+	@STEP_FOLDER=$(SIGNOFF_STEPS) bash scripts/ci_step views    $(MAKE) --no-print-directory views-check
 	@echo "signoff: $$(( $$(date +%s) - $$(cat $(SIGNOFF_STEPS)/start) )) s on $(FLOW_THREADS) threads"
-	@bash scripts/ci_summary $(SIGNOFF_STEPS) flow signoff vt own
+	@bash scripts/ci_summary $(SIGNOFF_STEPS) flow signoff vt own views
 
 signoff-run:
 	signoff run $(SIGNOFF_CFG) -j $(FLOW_THREADS) --record --out $(SIGNOFF_OUT)
@@ -70,7 +72,7 @@ signoff-run:
 # goes to the hand-off views.
 VT_DATABASES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan \
                 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place \
-                4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_4_split 5_4_eco 5_route 6_1_fill 6_final
+                4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_4_split 5_4_eco 5_4_trim 5_route 6_1_fill 6_final
 VT_FILES     := $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v $(VT_DATABASES:%=$(FLOW_RESULTS)/%.odb) $(FLOW_RESULTS)/6_final.v
 VT_REPORT    := $(FLOW_VIEWS)/braeburn_llr_vt_mix.txt
 
@@ -80,4 +82,5 @@ signoff-vt:
 
 help:
 	@echo "targets: ci, bench, model, synth, floorplan, place, place-report, place-congestion, flow-checks, flow-selftest"
-	@echo "         views, views-check, views-selftest, signoff-vt, vt-selftest"
+	@echo "         views, views-check, views-selftest, signoff-vt, vt-selftest, trim, layout-picture"
+	@echo "         spare-check, spare-selftest, db-checksum, db-checksum-selftest, hold-classes"

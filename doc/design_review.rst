@@ -83,3 +83,40 @@ names are the Murphi models of ``make model``.
          0.16 um); 0.048 um wires broke M5's
          rectangle-only rule 2,355 times
    ====  ==========================================  ========  ====================================  ===================================
+
+2. Findings on the release 1.2 plan
+===================================
+
+The plan for release 1.2 (spare cells, hold-cell overshoot and a base
+that rebuilds byte for byte) was read once more against the statement of
+work, the specification, the constraints, the run records and the
+sign-off tool's notes on spares and ECOs. The table below keeps the five
+faults that were shown, numbered on from the findings above.
+
+.. table:: Findings on the release 1.2 plan
+
+   ====  ==========================================  ========  ====================================  ===================================
+   No.   Failing case                                Severity  Fix                                   Covered by
+   ====  ==========================================  ========  ====================================  ===================================
+   20    Every spare was dont_touch, flops           high      gates and tie cells dont_touch,       the clock tree stage of the
+         included. A dont_touch spare flop with                flops free with clock, SI, SE and     release 1.2 run
+         tied inputs stops the tree builder                    D tied (specification section 9.4)
+         (ODB-0370)
+   21    Spare flops were plain DFFs, so a flop      high      spare flops are SDFHx1 with SI and    spare check (masters of each group);
+         taken into use after tape-out would be                SE tied                               scan shift and sign-off's scan
+         a non-scan flop, and the cell cannot                                                        checks once a change uses one
+         change in a metal-only release
+   22    The clock report collects every register    medium    the own checks count spares by        own checks of the release 1.2 run,
+         clock pin, and the floorplan check flags              their prefix and leave them out of    and the spare check's bad cases (a
+         unchained flops, so the spare flops with              skew, chain and plain-flop            floating input, a spare removed)
+         tied clocks would fail both                           judgements
+   23    The input-port overshoot was blamed on      medium    no margin on input ports at the       hold class tables of release 1.1
+         the hold reference. The tree stage's 10               tree stage, routed repair finishes    and release 1.2
+         ps margin with a 34 ps HB4xp67 step at                them, then hold cells are removed
+         FF is the cause: a median PCS port needed             or sized down where every corner
+         30.4 ps, got 68.4 ps and kept 36.8 ps                 keeps its margin (section 9.3)
+   24    Two builds of one commit differed in        medium    the split session destroys wires in   two clean release 1.2 runs with
+         bytes from the leaf-split session on, so              net-name order; the final database's  equal checksums; the checksum's bad
+         a rebuild for a metal-only change could               canonical checksum is recorded        case (one cell moved)
+         not be shown equal to the released base               (section 9.5)
+   ====  ==========================================  ========  ====================================  ===================================

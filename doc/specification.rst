@@ -572,12 +572,91 @@ the first global route gives some clock nets detours that later
 incremental routes take back, and hold delay sized against them is not
 needed on the routed block and costs setup at SS.
 
+The repair after the tree keeps a margin of 10 ps on register paths and
+none on paths from input ports. One HB4xp67 adds about 34 ps at FF, so
+with the margin a port that needed 30 ps received two of them and kept
+37 ps. The routed repair finishes the ports at its own margin of 5 ps.
+After it, each hold cell is removed, or sized down to the smallest of
+HB1xp67 to HB3xp67, wherever every path through it and through its
+driver keeps 5 ps of hold at SS, TT and FF, setup does not get worse and
+no slew or load limit is passed. An input port with a hold cell on its
+path keeps at most 20 ps of hold slack at its binding corner, the least
+of SS, TT and FF.
+
 The flow's timer has both corners loaded, and it gives a generated clock
 the slow corner's latency up to its source at the fast corner too. The
 flow therefore times the ``axi_clk`` registers on ``clk`` through their
 gate, with the second period that ``axi_clk_en`` allows them on paths
 that start and end on the AXI side. Sign-off times them on ``axi_clk``
 one corner at a time.
+
+9.4 Spare cells
+---------------
+
+The block is placed 64 times on a switch and is mended after tape-out by
+changes to metal and via layers only, so it carries spare cells in
+groups. Every spare is RVT and its instance name starts with
+``spare_``, followed by the group (``spare_g07_nand2``). A group holds
+the cells in the table below, about 1.78 um2 in one row.
+
+.. table:: Cells of a spare group
+
+   ==========  ==================  ======  =========================================
+   Function    Cell                Inputs  Note
+   ==========  ==================  ======  =========================================
+   nand2       NAND2x1             high
+   nor2        NOR2x1              low
+   and2        AND2x2              high
+   or2         OR2x2               low
+   inv0, inv1  INVx1               low     inv1 serves as the mux select inverter
+   buf         BUFx2               low
+   mux         AO22x1              low     2:1 mux with inv1; the kit has no mux cell
+   aoi22       AOI22x1             high
+   xor2        XOR2x1              low
+   flop0/1     SDFHx1              low     scan flop, so that a flop taken into use
+                                           joins a chain and full scan holds
+   tiehi       TIEHIx1             none    drives net ``spare_gNN_hi``
+   tielo       TIELOx1             none    drives net ``spare_gNN_lo``
+   ==========  ==================  ======  =========================================
+
+Every input of a spare is tied to a tie cell of its own group, and every
+output is left open. The gates, the tie cells and the two tie nets are
+dont_touch, so that repair neither sizes nor removes them. The flops are
+not, because the tree builder stops on a dont_touch flop (ODB-0370).
+Their clock, scan input, scan enable and data inputs are tied low, so
+they join no chain and no tree until a change takes them.
+
+The groups are placed after global placement and resizing, before
+detailed placement and the clock tree, and keep their places from then
+on. Their places come from the rows found in the database, not from
+coordinates. A grid of 6 by 3 places over the core puts every point
+within 28 um of a grid place. Places that fall on a memory move to the
+nearest row, and further groups then go to the row points left farthest
+from a group until every point is within 28 um. Two more groups go
+beside the centre of the register block's cells and two beside the
+degrade controller's, where register and interrupt changes land. The
+placer aims 2 um inside the reach of 30 um, one repeater pitch for a
+patch wire, because legalising moves the groups. The spares count in the
+utilization.
+
+The own checks count spares by their prefix and leave them out of the
+skew, chain and plain-flop judgements. The spare check requires complete
+groups of the cells above, every input on its own group's tie net, open
+outputs, the dont_touch settings above, every row point within 30 um of a
+group, and the final database to hold the same spares, master for
+master, as the placed one.
+
+9.5 Release base
+----------------
+
+A metal-only change must be drawn on the database that was released.
+``make signoff`` writes a checksum of a canonical dump of the final
+database beside the hand-off views. The dump lists the die area, the
+ports' pins, every instance with its master, place, orientation and
+status, and every net's routed wire segments and vias and its special
+wires, each sorted, so that it does not depend on the order of objects
+in the database. Two builds of one commit give the same checksum, and a
+release records it in its run record.
 
 10. Protocol models
 ===================

@@ -46,6 +46,12 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 # A clock gate over this many registers is split by location (gate_split.tcl).
 export GATE_SPLIT_SINKS     = 500
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_connect.tcl
+# Spare groups go in after resizing, before detailed placement
+# (spares.tcl). The placer aims 2 um inside the reach that the floorplan
+# check allows, since legalising moves the groups.
+export POST_RESIZE_TCL      = $(PROJECT_DIR)/flow/spares.tcl
+export SPARE_PLACE_REACH_UM = 28
+export SPARE_DENSE_MODULES  = u_csr u_degrade_ctrl
 export DONT_BUFFER_PORTS    = 0
 # Repeater pitch on port nets held constant (static_nets.tcl).
 export STATIC_REPEATER_PITCH_UM = 60

@@ -138,8 +138,24 @@ report_worst_slack -min
 # added after global routing costs far more time (pass-2: 4,822 buffers
 # there took 22 minutes). Every scan path runs from QN straight to SI, so
 # hold buffers can pass the default limit of a fifth of the instances.
+#
+# Input ports get no margin here. Their minimum input delay is raised by
+# the margin for this repair only, and the routed repair finishes them at
+# its own margin. With the margin, a port that needed 30 ps of hold got
+# two HB4xp67 steps of 34 ps at FF and kept 37 ps (release 1.1).
+foreach name {outside axi_outside pcs_inputs sw_inputs axi_inputs scan_controls} {
+    if {![info exists $name]} {
+        utl::error FLW 1017 "CTS: the constraints set no $name"
+    }
+}
+foreach {reference ports} [list $outside $pcs_inputs $outside $sw_inputs $axi_outside $axi_inputs \
+                               $outside [get_ports axi_clk_en] $outside $scan_controls \
+                               $outside [get_ports {scan_in[*]}]] {
+    set_input_delay {*}$reference -min $::env(HOLD_SLACK_MARGIN) $ports
+}
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -max_buffer_percent 40 -verbose
+source $::env(FLOW_IMPL_SDC)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -9,7 +9,7 @@
 set libs $::env(ECO_PLATFORM)/lib/NLDM
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-    set found [glob -nocomplain $libs/asap7sc7p5t_*_\[LR\]VT_${tag}_nldm_2*.lib*]
+    set found [lsort [glob -nocomplain $libs/asap7sc7p5t_*_\[LR\]VT_${tag}_nldm_2*.lib*]]
     if {[llength $found] == 0} {
         utl::error FLW 968 "no $tag cell library under $libs"
     }

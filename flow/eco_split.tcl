@@ -128,7 +128,12 @@ foreach inst $locked {
 }
 check_placement
 
-foreach net [lsort -unique $touched] {
+# Nets go by name: a list of object handles sorts by address, which
+# changes from session to session, and the order in which wires are
+# destroyed decides where the router's new wires land in the database
+# (pass-11 and pass-12 differed in byte order from this session on).
+foreach name [lsort -unique [lmap net $touched {$net getName}]] {
+    set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

@@ -63,7 +63,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: flow-platform synth floorplan place cts grt route eco final gds views final-picture grt-picture place-report place-congestion flow-checks flow-selftest vt-selftest flow-ci flow-clean FORCE
+.PHONY: flow-platform synth floorplan place cts grt route eco trim final gds views final-picture layout-picture grt-picture place-report place-congestion flow-checks flow-selftest vt-selftest flow-ci flow-clean FORCE
 FORCE:
 
 # ------------------------------------------------------------ platform --
@@ -118,7 +118,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # ----------------------------------------------------------- placement --
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/gate_split.tcl \
-               $(FLOW_DIR)/static_nets.tcl \
+               $(FLOW_DIR)/static_nets.tcl $(FLOW_DIR)/spares.tcl \
                $(FLOW_DIR)/place_connect.tcl
 
 $(FLOW_STAMPS)/place.hash: $(FLOW_RESULTS)/2_floorplan.odb FORCE
@@ -184,7 +184,7 @@ route: $(FLOW_RESULTS)/5_3_fillcell.odb
 # Slew, load and hold repair on the routed database's extracted parasitics
 # at SS and FF, then routing of the touched nets only (eco.tcl). Each
 # extraction runs in a session of its own (eco_extract.tcl), which also
-# lists the worst paths before and after. The result is 5_route.odb.
+# lists the worst paths before and after. The result is 5_4_eco.odb.
 ECO_INPUTS  = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_split.tcl $(FLOW_DIR)/eco_extract.tcl \
               $(FLOW_DIR)/eco_corners.tcl $(FLOW_IMPL_SDC) $(FLOW_SDC)
 ECO_HOLD_MARGIN := 5
@@ -205,7 +205,7 @@ ECO_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 $(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
 	$(call flow_stamp,$(ECO_INPUTS),$(ECO_HOLD_MARGIN) $(ECO_SPLIT_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_FILL_CELLS) $(FLOW_THREADS))
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash
 	rm -f $@
 	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_in.spef \
 	ECO_REPORT=$(FLOW_REPORTS)/5_4_eco_before.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_eco_extract.log 2>&1 \
@@ -232,12 +232,32 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash
 	done
 	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_eco.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_out.spef \
 	ECO_REPORT=$(FLOW_REPORTS)/5_4_eco_after.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_eco_check.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/5_4_eco_check.log; exit 1; }
-	$(PROJECT_DIR)/scripts/slvt_check $(FLOW_RESULTS)/5_4_eco.odb > $(FLOW_REPORTS)/5_vt_mix.txt \
-	    || { cat $(FLOW_REPORTS)/5_vt_mix.txt; exit 1; }
-	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+	    || { tail -20 $(FLOW_LOGS)/5_4_eco_check.log; rm -f $@; exit 1; }
 
-eco: $(FLOW_RESULTS)/5_route.odb
+# ------------------------------------------------------------ hold trim --
+# Hold cells are removed or sized down where every corner keeps the hold
+# margin (hold_trim.tcl), since repair adds delay in steps of a whole
+# HB4xp67. Only the nets of changed cells are routed again.
+TRIM_INPUTS = $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_DIR)/hold_trim.tcl $(FLOW_DIR)/eco_extract.tcl \
+              $(FLOW_DIR)/eco_corners.tcl $(FLOW_IMPL_SDC) $(FLOW_SDC)
+
+$(FLOW_STAMPS)/trim.hash: $(FLOW_RESULTS)/5_4_eco.odb FORCE
+	$(call flow_stamp,$(TRIM_INPUTS),$(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS) $(FLOW_THREADS))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/trim.hash
+	rm -f $@
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_eco.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_out.spef \
+	ECO_OUT=$(FLOW_RESULTS)/5_4_trim.odb $(ECO_OPENROAD) $(FLOW_DIR)/hold_trim.tcl > $(FLOW_LOGS)/5_4_trim.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_trim.log; exit 1; }
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_trim.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_trim.spef \
+	ECO_REPORT=$(FLOW_REPORTS)/5_4_trim_after.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_trim_check.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_trim_check.log; exit 1; }
+	$(PROJECT_DIR)/scripts/slvt_check $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_trim.odb > $(FLOW_REPORTS)/5_vt_mix.txt \
+	    || { cat $(FLOW_REPORTS)/5_vt_mix.txt; exit 1; }
+	cp $(FLOW_RESULTS)/5_4_trim.odb $@
+
+eco: $(FLOW_RESULTS)/5_4_eco.odb
+trim: $(FLOW_RESULTS)/5_route.odb
 
 # ------------------------------------------------------- final database --
 $(FLOW_STAMPS)/final.hash: $(FLOW_RESULTS)/5_route.odb FORCE
@@ -261,8 +281,21 @@ $(FLOW_BUILD)/final.png: $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/gds_picture.py
 
 final-picture: $(FLOW_BUILD)/final.png
 
+# Macros, rows, cell density and spare groups, without the M8 and M9 grid.
+$(FLOW_REPORTS)/layout_outlines.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/layout_export.tcl
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	LAYOUT_ODB=$< LAYOUT_OUT=$@ openroad -no_init -no_splash -exit $(FLOW_DIR)/layout_export.tcl \
+	    > $(FLOW_LOGS)/layout_export.log 2>&1 || { tail -20 $(FLOW_LOGS)/layout_export.log; rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/layout.png: $(FLOW_REPORTS)/layout_outlines.txt $(FLOW_DIR)/layout_picture.py $(FLOW_DIR)/place_picture.py
+	$(PYTHON_EXE) $(FLOW_DIR)/layout_picture.py $< $@
+
+layout-picture: $(FLOW_BUILD)/layout.png
+
 # ---------------------------------------------------------- hand-off views --
-# Each corner's session extracts that corner's parasitics and writes its
+# The views stage first writes the checksum of the final database's
+# canonical dump (6_final.sha256), which a metal-only change must match
+# on its rebuilt base (specification, section 9.5). Each corner's session extracts that corner's parasitics and writes its
 # timing model, and the TT session also the abstract (views.tcl). Each
 # mode's constraints are written so that they read without sign-off's SDC
 # procedures, in a session with all three corners (views_sdc.tcl). The
@@ -277,8 +310,9 @@ VIEW_OPENROAD = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
 VIEW_INPUTS = $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_sdc.tcl $(FLOW_DIR)/views_libs.tcl \
               $(addprefix $(PROJECT_DIR)/,$(VIEW_SDC_func) $(VIEW_SDC_shift))
 
-$(FLOW_VIEWS)/braeburn_llr.lef: $(VIEW_INPUTS)
+$(FLOW_VIEWS)/braeburn_llr.lef: $(VIEW_INPUTS) $(PROJECT_DIR)/scripts/db_checksum $(PROJECT_DIR)/scripts/db_checksum.py
 	@mkdir -p $(FLOW_VIEWS) $(FLOW_LOGS)
+	$(PROJECT_DIR)/scripts/db_checksum $(FLOW_RESULTS)/6_final.odb --out $(FLOW_VIEWS)
 	for corner in SS TT FF; do \
 	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(FLOW_SDC) $(VIEW_OPENROAD) $(FLOW_DIR)/views.tcl \
 	    > $(FLOW_LOGS)/7_views_$$corner.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_views_$$corner.log; exit 1; }; \
@@ -326,6 +360,7 @@ FLOW_SIGNOFF ?= $(PROJECT_DIR)/signoff/braeburn_llr.toml
 
 flow-checks: $(FLOW_RESULTS)/3_place.odb
 	$(PROJECT_DIR)/scripts/floorplan_check $< $(FLOW_DIR)/config.mk
+	$(PROJECT_DIR)/scripts/spare_check $< --out $(FLOW_BUILD)/checks/spare_check
 	cd $(FLOW_BUILD) && FLOW_ODB=$< FLOW_SDC=$(FLOW_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	openroad -no_init -no_splash -threads 4 -exit $(FLOW_DIR)/gates.tcl > $(FLOW_REPORTS)/gates.log 2>&1 \
 	    || { grep 'gates:' $(FLOW_REPORTS)/gates.log | cut -c1-600; exit 1; }
@@ -356,6 +391,8 @@ flow-selftest: $(FLOW_RESULTS)/3_place.odb
 	openroad -no_init -no_splash -threads 4 -exit $(FLOW_DIR)/gates.tcl > $(FLOW_BUILD)/cases/gates_bad.out 2>&1
 	grep -q 'register inputs untimed' $(FLOW_BUILD)/cases/gates_bad.out
 	grep -q 'has no supply net' $(FLOW_BUILD)/cases/gates_bad.out
+	$(MAKE) --no-print-directory spare-selftest CHECKS_ODB=$< CHECKS_PLACED=$< CHECKS_OUT=$(FLOW_BUILD)
+	$(MAKE) --no-print-directory db-checksum-selftest DB_CHECKSUM_ODB=$< CHECKS_OUT=$(FLOW_BUILD)
 	@echo "flow-selftest: every bad case failed as it must"
 
 # The Vt check must fail on a netlist and on the final database with one

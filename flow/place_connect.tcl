@@ -17,3 +17,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$open_supplies} {
     utl::error FLW 941 "$open_supplies supply pins left open after global_connect"
 }
+
+# ------------------------------------------------------------ spares --
+# Spare groups keep their places through the later legalisations.
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr spares
+    }
+}
+utl::info FLW 942 "$spares spare cells fixed in place"

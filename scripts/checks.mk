@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift, reset X, clock tree, hold cell and view checks
+# checks.mk : own checks on the final database, with self-tests
 # ============================================================================
 
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -10,6 +10,7 @@ CHECKS_OUT     ?= $(CHECKS_PROJECT)/build/checks
 # clock tree on parasitics estimated from placement.
 CHECKS_NETLIST     ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_ODB         ?= $(CHECKS_RESULTS)/6_final.odb
+CHECKS_PLACED      ?= $(CHECKS_RESULTS)/3_place.odb
 CHECKS_SPEF        ?= $(CHECKS_RESULTS)/6_final.spef
 # The tree's own target over every register and memory clock pin at SS
 # and FF (specification, section 9.1).
@@ -29,6 +30,7 @@ SCAN_SHIFT_RUN   = $(CHECKS_SCRIPTS)/scan_shift $(CHECKS_NETLIST) --out $(CHECKS
 RESET_XSIM_RUN   = $(CHECKS_SCRIPTS)/reset_xsim $(CHECKS_NETLIST) --out $(CHECKS_OUT)/reset_xsim
 CLOCK_REPORT_RUN = $(CHECKS_SCRIPTS)/clock_report $(CHECKS_ODB) $(CHECKS_SPEF) \
                    --max-skew-ps $(CHECKS_MAX_SKEW_PS) --out $(CHECKS_OUT)/clock_report
+SPARE_CHECK_RUN  = $(CHECKS_SCRIPTS)/spare_check $(CHECKS_ODB) --placed $(CHECKS_PLACED) --out $(CHECKS_OUT)/spare_check
 VIEWS_CHECK_RUN  = $(CHECKS_SCRIPTS)/views_check --views $(CHECKS_VIEWS) --results $(CHECKS_RESULTS) \
                    --parasitics $(CHECKS_PARASITICS) --platform $(CHECKS_PLATFORM)
 
@@ -41,8 +43,8 @@ HOLD_RUN      ?=
 HOLD_OUT      ?= $(CHECKS_OUT)/hold_classes
 HOLD_CLASSES   = $(CHECKS_SCRIPTS)/hold_classes --platform $(HOLD_PLATFORM) $(if $(HOLD_RUN),--run $(HOLD_RUN))
 
-.PHONY: scan-shift reset-xsim clock-report own-checks own-checks-selftest hold-classes hold-classes-selftest \
-        views-check views-selftest
+.PHONY: scan-shift reset-xsim clock-report spare-check own-checks own-checks-selftest spare-selftest \
+        hold-classes hold-classes-selftest views-check views-selftest db-checksum db-checksum-selftest
 
 # -------------------------------------------------------------- checks --
 scan-shift:
@@ -54,6 +56,9 @@ reset-xsim:
 clock-report:
 	$(CLOCK_REPORT_RUN)
 
+spare-check:
+	$(SPARE_CHECK_RUN)
+
 hold-classes:
 	$(HOLD_CLASSES) $(HOLD_ODB) $(HOLD_SPEF) --out $(HOLD_OUT)
 
@@ -63,6 +68,7 @@ own-checks:
 	$(SCAN_SHIFT_RUN) || failed="$$failed scan-shift"; \
 	$(RESET_XSIM_RUN) || failed="$$failed reset-xsim"; \
 	$(CLOCK_REPORT_RUN) || failed="$$failed clock-report"; \
+	$(SPARE_CHECK_RUN) || failed="$$failed spare-check"; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL ($${failed# })"; exit 1; fi; \
 	echo "own-checks: PASS"
 
@@ -95,6 +101,22 @@ own-checks-selftest:
 	grep -q 'utilization .* over 10%' $(CHECKS_BAD)/clock_limits/clock_report.txt
 	grep -q 'hold-repair cells over 10' $(CHECKS_BAD)/clock_limits/clock_report.txt
 	@echo "own-checks-selftest: every bad case failed as it must"
+
+# A spare with a floating input, and a spare gone since placement.
+spare-selftest:
+	@mkdir -p $(CHECKS_BAD)
+	CASE_IN=$(CHECKS_ODB) CASE_OUT=$(CHECKS_BAD)/spare_input.odb CASE_FAULT=input \
+	openroad -no_init -no_splash -exit $(CHECKS_CASES)/spare_bad.tcl > $(CHECKS_BAD)/spare_input_case.log 2>&1
+	! $(CHECKS_SCRIPTS)/spare_check $(CHECKS_BAD)/spare_input.odb --out $(CHECKS_BAD)/spare_input > $(CHECKS_BAD)/spare_input.log 2>&1
+	grep -q '^MISS  spare_g00_nand2/B is on no net' $(CHECKS_BAD)/spare_input.log
+	CASE_IN=$(CHECKS_ODB) CASE_OUT=$(CHECKS_BAD)/spare_removed.odb CASE_FAULT=removed \
+	openroad -no_init -no_splash -exit $(CHECKS_CASES)/spare_bad.tcl > $(CHECKS_BAD)/spare_removed_case.log 2>&1
+	! $(CHECKS_SCRIPTS)/spare_check $(CHECKS_BAD)/spare_removed.odb --placed $(CHECKS_PLACED) \
+	    --out $(CHECKS_BAD)/spare_removed > $(CHECKS_BAD)/spare_removed.log 2>&1
+	grep -q '^MISS  spare_g00_xor2 (XOR2x1_ASAP7_75t_R) of the placed database is gone' $(CHECKS_BAD)/spare_removed.log
+	! $(CHECKS_SCRIPTS)/spare_check $(CHECKS_BAD)/missing.odb --out $(CHECKS_BAD)/spare_missing > $(CHECKS_BAD)/spare_missing.log 2>&1
+	grep -q 'FAIL (no database' $(CHECKS_BAD)/spare_missing.log
+	@echo "spare-selftest: both bad spare databases failed as they must"
 
 # The table must not come out of a parasitics folder that lacks FF.spef or
 # whose FF.spef is cut short.
@@ -136,3 +158,28 @@ views-selftest:
 	test $$(grep -c 'could not run' $(VIEWS_BAD)/missing.log) -eq 4
 	@grep -h 'FAULT' $(VIEWS_BAD)/*.log | cut -c1-150 | sort -u | head -20
 	@echo "views-selftest: every bad view failed as it must"
+
+# ---------------------------------------------------- database checksum --
+DB_CHECKSUM_ODB  ?= $(CHECKS_ODB)
+DB_CHECKSUM_NAME  = $(basename $(notdir $(DB_CHECKSUM_ODB)))
+DB_CHECKSUM_BAD   = $(CHECKS_BAD)/db_checksum
+
+db-checksum:
+	$(CHECKS_SCRIPTS)/db_checksum $(DB_CHECKSUM_ODB) --out $(CHECKS_OUT)/db_checksum
+
+# The checksum must change when one cell moves by a site, and the script
+# must fail on a missing database.
+db-checksum-selftest:
+	@rm -rf $(DB_CHECKSUM_BAD) && mkdir -p $(DB_CHECKSUM_BAD)
+	$(CHECKS_SCRIPTS)/db_checksum $(DB_CHECKSUM_ODB) --out $(DB_CHECKSUM_BAD)/good
+	CASE_IN=$(DB_CHECKSUM_ODB) CASE_OUT=$(DB_CHECKSUM_BAD)/moved.odb \
+	openroad -no_init -no_splash -exit $(CHECKS_CASES)/db_moved_cell.tcl > $(DB_CHECKSUM_BAD)/moved_case.log 2>&1
+	$(CHECKS_SCRIPTS)/db_checksum $(DB_CHECKSUM_BAD)/moved.odb --out $(DB_CHECKSUM_BAD)/moved
+	@good=$$(cut -d' ' -f1 $(DB_CHECKSUM_BAD)/good/$(DB_CHECKSUM_NAME).sha256); \
+	 moved=$$(cut -d' ' -f1 $(DB_CHECKSUM_BAD)/moved/moved.sha256); \
+	 test -n "$$good" && test -n "$$moved" && test "$$good" != "$$moved" \
+	 || { echo "db-checksum-selftest: FAIL, the moved cell left the checksum at $$good"; exit 1; }
+	! $(CHECKS_SCRIPTS)/db_checksum $(DB_CHECKSUM_BAD)/missing.odb --out $(DB_CHECKSUM_BAD)/missing \
+	    > $(DB_CHECKSUM_BAD)/missing.log 2>&1
+	grep -q 'FAIL (cannot read' $(DB_CHECKSUM_BAD)/missing.log
+	@echo "db-checksum-selftest: the moved cell changed the checksum, and a missing database failed"

@@ -127,12 +127,17 @@ proc tree_shape {root_net {stop ""}} {
 }
 
 # ------------------------------------------------------------- sinks --
+# Spare flops have their clock pins tied and join no tree.
 set sinks [dict create]
+set spare_flops 0
 foreach pin [sta::all_registers -clock_pins] {
-    if {![string match ICG* [[[$pin instance] cell] name]]} {
+    if {[string match spare_* [sta::get_full_name $pin]]} {
+        incr spare_flops
+    } elseif {![string match ICG* [[[$pin instance] cell] name]]} {
         dict set sinks [sta::get_full_name $pin] [list $pin register]
     }
 }
+puts "SPARES flops $spare_flops"
 
 # A write clock has no clock-to-output arc, so the timer does not count it
 # as a register clock pin. Memory clock pins are taken from Liberty instead

@@ -378,8 +378,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set scan_flops 0
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        if {[string match SDFH* $master] || [string match DFF* $master]} {
+            incr spare_flops
+        }
+        continue
+    }
     if {[string match SDFH* $master]} {
         incr scan_flops
         if {![dict exists $stitched [$inst getName]]} {
@@ -398,6 +405,7 @@ foreach name $plain_flops {
         incr chain_faults
     }
 }
+puts "      $spare_flops spare flops (spare_*) set aside, on no chain by design"
 incr checks
 if {$chain_faults == 0} {
     held "$chain_count chains hold all $scan_flops scan flops, none over $max_length; [llength $plain_flops] synchroniser flops kept plain"

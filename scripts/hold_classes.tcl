@@ -439,6 +439,20 @@ if {[llength $corners] == 1} {
         }
         record NAME $prefix [llength $masters] [join $tally ,]
     }
+
+    # ------------------------------------------------------------ spares --
+    set spare_cells 0
+    set spare_flops 0
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            set master [$inst getMaster]
+            incr spare_cells
+            incr spare_flops [expr {[kind $inst] eq "register"}]
+            set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+        }
+    }
+    record SPARES $spare_cells $spare_flops [format %.4f $spare_area]
 }
 
 # --------------------------------------------------------------- paths --
