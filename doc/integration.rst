@@ -171,7 +171,61 @@ network 4.9 mW, registers 9.4 mW and logic 12.0 mW. The memories have
 typical-only timing and power views, and the activity leaves out
 glitches, so the power and the IR drop are estimates.
 
-8. Views
+8. Spare cells
+==============
+
+The block carries 27 groups of spare cells for changes to metal and via
+layers only, 378 cells and 48.0 um2 in all, RVT throughout. Each group
+holds NAND2x1, NOR2x1, AND2x2, OR2x2, two INVx1, BUFx2, AO22x1 (a 2:1
+mux with the second inverter on its select), AOI22x1, XOR2x1, two
+SDFHx1 scan flops, TIEHIx1 and TIELOx1, named ``spare_gNN_<function>``
+(``spare_g20_nand2``). Every input is tied to its own group's tie net
+(``spare_gNN_hi`` or ``spare_gNN_lo``), including the flops' clock, scan
+input, scan enable and data pins, and every output is open. The gates,
+tie cells and tie nets are dont_touch, and the cells are fixed in place.
+A change that takes a spare flop must join it to its clock leaf and to
+the scan chain of its clock group, with ``SE`` on ``scan_en``.
+
+Every point of the standard-cell rows lies within 30 um of a group
+centre, the worst at 28.2 um. The table below gives each group's centre
+in um from the die's lower left corner, from the spare map of the placed
+database; the final database holds the same spares, master for master.
+
+.. table:: Spare groups
+
+   =========  ========  ========  ========================
+   Group        x (um)    y (um)  Place
+   =========  ========  ========  ========================
+   spare_g00     21.44     21.73  grid
+   spare_g01     60.83     21.60  grid
+   spare_g02    100.31     21.60  grid
+   spare_g03    139.19     21.87  grid
+   spare_g04    178.63     21.73  grid
+   spare_g05    217.70     21.73  grid
+   spare_g06     12.20     60.75  grid
+   spare_g07     72.14     60.88  grid
+   spare_g08    104.79     60.48  grid
+   spare_g09    139.83     60.88  grid
+   spare_g10    170.61     61.02  grid
+   spare_g11    217.59     60.75  grid
+   spare_g12     12.42    100.17  grid
+   spare_g13     72.12     99.90  grid
+   spare_g14    104.11     99.77  grid
+   spare_g15    139.43     99.90  grid
+   spare_g16    170.83    100.03  grid
+   spare_g17    217.94     99.90  grid
+   spare_g18      5.86     36.59  register block
+   spare_g19     20.39     33.21  register block
+   spare_g20    136.70     51.30  degrade controller
+   spare_g21    144.13     51.44  degrade controller
+   spare_g22     42.44     79.92  row points out of reach
+   spare_g23     42.26    118.53  row points out of reach
+   spare_g24    194.45     79.65  row points out of reach
+   spare_g25    193.86    118.53  row points out of reach
+   spare_g26     44.39     49.55  row points out of reach
+   =========  ========  ========  ========================
+
+9. Views
 ========
 
 ``make views`` writes the hand-off views to ``build/flow/views``, and
