@@ -62,6 +62,14 @@ read_spef -corner fast $::env(ECO_SPEF)
 # first removal on pass-8's routed database stopped the session with
 # GRT-0703 (run eco-4), since the incremental route holds no segment for
 # the merged net.
+#
+# The touch-up after the hold trim (ECO_HOLD_CELL set) inserts that one
+# small hold buffer only, so that an endpoint a few ps short does not get
+# a whole HB4xp67 again.
+if {[info exists ::env(ECO_HOLD_CELL)]} {
+    set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_* */BUF*_ASAP7_75t_*}]
+    unset_dont_use [get_lib_cells */$::env(ECO_HOLD_CELL)]
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 -verbose

@@ -237,12 +237,18 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash
 # ------------------------------------------------------------ hold trim --
 # Hold cells are removed or sized down where every corner keeps the hold
 # margin (hold_trim.tcl), since repair adds delay in steps of a whole
-# HB4xp67. Only the nets of changed cells are routed again.
-TRIM_INPUTS = $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_DIR)/hold_trim.tcl $(FLOW_DIR)/eco_extract.tcl \
+# HB4xp67. Only the nets of changed cells are routed again. The trim
+# judges on placement estimates of the nets it changes, and after routing
+# one flit input of trial eco-5 read -1.0 ps at FF where the trim had
+# estimated 8.7 ps (sign-off: -0.6 ps). A touch-up on the extracted trim
+# then repairs any endpoint under 2 ps with HB1xp67 alone (eco.tcl).
+TOUCH_HOLD_MARGIN := 2
+TOUCH_HOLD_CELL   := HB1xp67_ASAP7_75t_R
+TRIM_INPUTS = $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_DIR)/hold_trim.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl \
               $(FLOW_DIR)/eco_corners.tcl $(FLOW_IMPL_SDC) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/trim.hash: $(FLOW_RESULTS)/5_4_eco.odb FORCE
-	$(call flow_stamp,$(TRIM_INPUTS),$(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS) $(FLOW_THREADS))
+	$(call flow_stamp,$(TRIM_INPUTS),$(ECO_HOLD_MARGIN) $(TOUCH_HOLD_MARGIN) $(TOUCH_HOLD_CELL) $(ECO_FILL_CELLS) $(FLOW_THREADS))
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/trim.hash
 	rm -f $@
@@ -252,9 +258,16 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/trim.hash
 	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_trim.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_trim.spef \
 	ECO_REPORT=$(FLOW_REPORTS)/5_4_trim_after.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_trim_check.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/5_4_trim_check.log; exit 1; }
-	$(PROJECT_DIR)/scripts/slvt_check $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_trim.odb > $(FLOW_REPORTS)/5_vt_mix.txt \
-	    || { cat $(FLOW_REPORTS)/5_vt_mix.txt; exit 1; }
-	cp $(FLOW_RESULTS)/5_4_trim.odb $@
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_HOLD_MARGIN=$(TOUCH_HOLD_MARGIN) ECO_HOLD_CELL=$(TOUCH_HOLD_CELL) \
+	ECO_ODB=$(FLOW_RESULTS)/5_4_trim.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_trim.spef ECO_OUT=$(FLOW_RESULTS)/5_4_touch.odb \
+	$(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_LOGS)/5_4_touch.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_touch.log; exit 1; }
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_touch.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_touch.spef \
+	ECO_REPORT=$(FLOW_REPORTS)/5_4_touch_after.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_touch_check.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_touch_check.log; exit 1; }
+	$(PROJECT_DIR)/scripts/slvt_check $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_trim.odb $(FLOW_RESULTS)/5_4_touch.odb \
+	    > $(FLOW_REPORTS)/5_vt_mix.txt || { cat $(FLOW_REPORTS)/5_vt_mix.txt; exit 1; }
+	cp $(FLOW_RESULTS)/5_4_touch.odb $@
 
 eco: $(FLOW_RESULTS)/5_4_eco.odb
 trim: $(FLOW_RESULTS)/5_route.odb
