@@ -52,6 +52,20 @@ foreach net [$block getNets] {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
         continue
     }
+
+    # The copy hangs on the driver's input net, so that net's driver must
+    # be a tree buffer. Fed from an ICGx1's output, a copy of a BUFx12
+    # took the gate's slew to 112 ps and its whole branch 25 ps later at
+    # SS (trial eco-5), more than the split gained.
+    set feed_driver ""
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set feed_driver [$iterm getInst]
+        }
+    }
+    if {$feed_driver eq "" || ![string match BUF* [[$feed_driver getMaster] getName]]} {
+        continue
+    }
     set worst 0.0
     foreach iterm $sinks {
         set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

@@ -100,7 +100,7 @@ proc arc_delays {name} {
 proc floors_of {output driver} {
     lassign [worst_slacks [list $output]] own_hold own_setup
     lassign [worst_slacks [list $driver]] driver_hold driver_setup
-    list $own_hold [list [expr {min(0.0, $own_setup)}] [expr {min($::margin, $driver_hold)}] [expr {min(0.0, $driver_setup)}]]
+    list $own_hold [list [expr {min(0.0, $own_setup)}] [expr {min($::margin + $::guard, $driver_hold)}] [expr {min(0.0, $driver_setup)}]]
 }
 
 # A change stands where the cell's own paths keep the hold margin and
@@ -125,9 +125,26 @@ proc change_stands {own_pins driver floors nets misses} {
 # -------------------------------------------------------------- trials --
 set block [ord::get_db_block]
 set margin $::env(ECO_HOLD_MARGIN)
+
+# The trials' estimates take 60% of the platform's signal wire resistance
+# and capacitance. Routed again, a tenth of the resized cells' nets came
+# out 15% to 40% lighter than their estimates, and one input path lost
+# 9.4 ps of hold to that (run trim-2); the light side is the one that
+# hold must pass. Setup and the slew limits read a little optimistic on
+# those nets.
+set rc [open $platform/setRC.tcl]
+foreach line [split [read $rc] \n] {
+    regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> resistance capacitance
+}
+close $rc
+if {![info exists capacitance]} {
+    utl::error FLW 1025 "hold trim: no signal wire values in $platform/setRC.tcl"
+}
+set_wire_rc -signal -resistance [expr {$resistance * 0.6}] -capacitance [expr {$capacitance * 0.6}]
+
 # After routing, a changed cell's paths kept up to about 1 ps less hold
-# slack at FF than their placement estimates had shown (run trim-1, 99th
-# percentile over removals), so the cell's own paths keep that much more.
+# slack at FF than their estimates had shown (run trim-1, 99th percentile
+# over removals), so they keep that much over the margin.
 set guard 1.0
 
 set sizes {}
@@ -197,8 +214,8 @@ foreach name $names {
     }
 
     # Any change routes both of the cell's nets again, so the trials time
-    # them on placement estimates: the extracted wires of a resized cell's
-    # old route had read up to 9 ps more hold slack than the new route gave
+    # them on estimates: on the old route's extracted wires, a resized
+    # cell's path had read up to 9 ps more hold slack than after routing
     # (run trim-1). The timer keeps its delays when a net is estimated, so
     # the cell is swapped out and back to have them found again. The timer
     # gives a top-level port pin no net, so the nets are taken from the
@@ -310,7 +327,7 @@ foreach size [lsort [dict keys $new_masters]] {
 utl::info FLW 1005 "hold trim: $kept hold cells kept as they were"
 utl::info FLW 1006 [format "hold trim: %d trials in %.1f s, %d removals wired back" $trials $loop_seconds $reverted]
 foreach before $slacks_before after [corner_slacks] {
-    utl::info FLW 1007 "hold trim: before $before; after, estimated on the changed nets, [join [lrange $after 1 end]]"
+    utl::info FLW 1007 "hold trim: before $before; after, on the light estimates of every net a trial touched, [join [lrange $after 1 end]]"
 }
 
 set report [open $::env(ECO_REPORTS)/5_4_trim.txt w]
