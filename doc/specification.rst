@@ -514,7 +514,14 @@ lower layers are crowded. After detailed routing, each clock net whose
 sinks see more than 60 ps of slew at SS on the extracted parasitics is
 split: its sinks farther from the driver than the median get a copy of
 the driver at their centre, fed from the driver's own input net, and
-only the nets concerned are routed again.
+only the nets concerned are routed again. A net whose copy would hang on
+a clock gate's output is not split, because the gate cannot take the
+second load.
+
+The routed tree is then timed at SS once more. Each clock net whose sinks
+all arrive more than the skew target less 5 ps before the latest sink
+gets one BUFx4 ahead of its driver, at the highest net of such a
+subtree, so that one buffer delays a whole gated branch.
 
 The tree's target is a skew of at most 62.5 ps, half a tenth of the
 period, at SS and at FF, over every register and memory clock pin as the

@@ -185,17 +185,24 @@ route: $(FLOW_RESULTS)/5_3_fillcell.odb
 # at SS and FF, then routing of the touched nets only (eco.tcl). Each
 # extraction runs in a session of its own (eco_extract.tcl), which also
 # lists the worst paths before and after. The result is 5_4_eco.odb.
-ECO_INPUTS  = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_split.tcl $(FLOW_DIR)/eco_extract.tcl \
+ECO_INPUTS  = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_split.tcl $(FLOW_DIR)/eco_balance.tcl \
+              $(FLOW_DIR)/eco_extract.tcl \
               $(FLOW_DIR)/eco_corners.tcl $(FLOW_IMPL_SDC) $(FLOW_SDC)
 ECO_HOLD_MARGIN := 5
 # A clock net whose sinks see more than this slew at SS is split first
 # (eco_split.tcl); sign-off allows 60 ps at TT.
 ECO_SPLIT_SLEW_PS := 60
+# Clock nets whose sinks all end more than the skew target less the guard
+# before the latest sink at SS get one buffer ahead (eco_balance.tcl).
+ECO_BALANCE_SKEW_PS  := 62.5
+ECO_BALANCE_GUARD_PS := 5
+ECO_BALANCE_CELL     := BUFx4_ASAP7_75t_L
 ECO_SLEW_MARGIN := 20
 ECO_CAP_MARGIN  := 10
 ECO_FILL_CELLS  := $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                    $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 ECO_ENV = ECO_PLATFORM=$(FLOW_PLATFORM) ECO_SDC=$(FLOW_IMPL_SDC) ECO_REPORTS=$(FLOW_REPORTS) ECO_SPLIT_SLEW_PS=$(ECO_SPLIT_SLEW_PS) \
+          ECO_BALANCE_SKEW_PS=$(ECO_BALANCE_SKEW_PS) ECO_BALANCE_GUARD_PS=$(ECO_BALANCE_GUARD_PS) ECO_BALANCE_CELL=$(ECO_BALANCE_CELL) \
           ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
           ECO_FILL_CELLS='$(ECO_FILL_CELLS)'
 # Pins that a try of the ECO route found without an access point (DRT-1231).
@@ -203,7 +210,8 @@ ECO_BLOCKED  = $(FLOW_RESULTS)/5_4_eco_blocked_pins.txt
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 $(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
-	$(call flow_stamp,$(ECO_INPUTS),$(ECO_HOLD_MARGIN) $(ECO_SPLIT_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_FILL_CELLS) $(FLOW_THREADS))
+	$(call flow_stamp,$(ECO_INPUTS),$(ECO_HOLD_MARGIN) $(ECO_SPLIT_SLEW_PS) $(ECO_BALANCE_SKEW_PS) $(ECO_BALANCE_GUARD_PS) $(ECO_BALANCE_CELL) \
+	  $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_FILL_CELLS) $(FLOW_THREADS))
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash
 	rm -f $@
@@ -217,9 +225,16 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash
 	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_split.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_split.spef \
 	$(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_split_extract.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/5_4_split_extract.log; exit 1; }
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_split.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_split.spef \
+	ECO_OUT=$(FLOW_RESULTS)/5_4_balance.odb $(ECO_OPENROAD) $(FLOW_DIR)/eco_balance.tcl > $(FLOW_LOGS)/5_4_balance.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_balance.log; exit 1; }
+	grep 'FLW-102[678]' $(FLOW_LOGS)/5_4_balance.log
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_balance.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_balance.spef \
+	$(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_balance_extract.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_balance_extract.log; exit 1; }
 	rm -f $(ECO_BLOCKED)
 	cd $(FLOW_BUILD) && for try in 1 2 3 4; do \
-	  $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_split.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_split.spef \
+	  $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_balance.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_balance.spef \
 	  ECO_BLOCKED_PINS=$(ECO_BLOCKED) ECO_OUT=$(FLOW_RESULTS)/5_4_eco.odb \
 	  $(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 && break; \
 	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/5_4_eco.log); \
