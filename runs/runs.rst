@@ -45,6 +45,13 @@ Overflow is from the global route.
    pass-11     sign-off            +0.032    0.000     +0.005    0         0     8,372      3,510       58.6     closure.rst
    views-2     hand-off views      +0.032    0.000     +0.005    --        --    --         3,510       58.6     closure.rst
    pass-12     sign-off            +0.032    0.000     +0.005    0         0     8,372      3,510       58.6     closure.rst
+   trim-3      ECO detailed route  +0.032    --        +0.005    --        0     --         2,439       --       release_1_2.rst
+   grt-1       global route        +0.000    --        --        0         --    --         3,141       --       release_1_2.rst
+   grt-2       global route        +0.002    --        --        0         --    --         3,141       --       release_1_2.rst
+   eco-5       sign-off            +0.037    0.000     -0.001    0         0     8,248      2,578       87.1     release_1_2.rst
+   touch-1     ECO, stopped        --        --        --        --        --    --         2,584       --       release_1_2.rst
+   split-2     ECO detailed route  --        --        --        --        0     --         --          77.5     release_1_2.rst
+   bal-1       ECO detailed route  --        --        --        --        0     --         --          59.3     release_1_2.rst
    ==========  ==================  ========  ========  ========  ========  ====  =========  ==========  =======  ====================
 
 Before the clock tree, slack is read at SS on placement parasitics with
@@ -61,6 +68,12 @@ pass-11's, and their
 slack is that of their own sessions with the committed SDC. DRC is the router's count for route-1 and eco-2
 and sign-off's count of judged markers from pass-1 on. Cell area leaves
 out fill, taps and macros.
+
+grt-1's and grt-2's slack is the flow's after the global-route repair,
+trim-3's the flow's own on its extraction, touch-1's hold cells those of
+its repair before it was stopped, and split-2's and bal-1's skew the own
+clock report's on their extracted databases. eco-5's figures are its
+sign-off run's, on a database whose spare flops had open clock pins.
 
 ``signoff.csv`` holds the figures of pass-11, which pass-12 wrote again unchanged, as the
 sign-off command's ``--record`` option writes them.

@@ -1,0 +1,174 @@
+=====================================================================
+Runs grt-1 to pass-14: spare cells, hold trim and a repeatable base
+=====================================================================
+
+1. What was run
+===============
+
+Release 1.2 adds spare cells, trims the hold cells that repair placed
+in whole HB4xp67 steps, and makes two builds of one commit give the
+same database. Each change was judged at global route first, then on
+routed databases of trials before the release runs.
+
+* grt-1: the flow with spares (their flop clocks still open) and no hold
+  margin on input ports at the tree stage, to global route, 7 threads.
+* grt-2: the same with the spare flops' clock pins tied, to global route.
+* early-1 to early-4: sign-off's early run on grt-1's and grt-2's placed
+  databases (section 2).
+* eco-5: grt-1's database routed and taken through the split, repair and
+  hold trim sessions of commit 241a102, then ``make signoff`` on it
+  (section 3).
+* touch-1: the hold touch-up of commit 28a5888 on eco-5's trimmed
+  database, stopped during its detailed route once its repair was seen.
+* split-2: the split session of commit 58dba15 on eco-5's routed
+  database, with the clock report on its extraction.
+* bal-1: an own session that delays early clock branches, on split-2's
+  database (section 4).
+* trim-1 to trim-3: the hold trim session on pass-12's repaired database,
+  each in a session of its own while the trim's estimates were set.
+* pass-13 and pass-14: ``make signoff`` from two clean clones of commit
+  58dba15, side by side, each with empty build and home folders, as one
+  command on the pinned 7 threads (section 5).
+
+2. Spare cells
+==============
+
+27 groups of 14 RVT cells (378 cells, 48.03 um2) are placed after
+resizing, 18 on a 6 by 3 grid, two beside the register block, two beside
+the degrade controller, and five where rows fell out of reach of the
+grid because of the memories. The spare check finds every row point
+within 28.2 um of a group (``spare_g10``), and the final database holds
+the same 378 spares as the placed one. Legalising the groups moved other
+cells by 0.3 um on average and 10.7 um at most. The spare map is
+``spare_map_pass13.txt``.
+
+The first placement left the spare flops' clock pins open, because the
+script tied only pins of signal type. Sign-off's early run then reported
+54 register clock pins without a clock and 54 registers clocked in no
+mode (early-1). A case analysis on those pins cleared the first item
+only (early-2). With the pins tied to the group's tie-low net, the early
+run passed with no entry and no case analysis (early-3, early-4), so
+neither was kept.
+
+3. Hold trim
+============
+
+3.1 Tree stage
+--------------
+
+With input ports given no margin at the tree stage, the tree stage
+placed 3,141 hold cells against 3,472 in pass-12, with the same tree.
+Global route had no overflow, and setup after its repair was +0.077 ps
+in grt-1 and +1.562 ps in grt-2, against +1.736 ps in pass-12.
+
+3.2 Trim and touch-up
+---------------------
+
+In eco-5 the routed repair added 455 cells, 3,595 in all. The trim then
+removed 1,017, sized 1,373 down to HB1xp67, 283 to HB2xp67 and 451 to
+HB3xp67, and kept 471, and routed 5,051 nets again in 28 minutes with
+no violation. The input ports over-repaired at all three corners fell
+from 784 of 1,034 (release 1.1, ``hold_classes_pass10.txt``) to 20 of
+1,013 (``hold_classes_eco5.txt``).
+
+The trim times each trial on placement estimates of the cell's two
+nets. On one flit input the routed result fell short of the estimate
+by 9.7 ps: sw_tx_flit[18] to u_tx_ingress.entry[1][18] read 8.7 ps in
+the trim and -1.03 ps at FF once extracted. Sign-off's slack check
+failed on it alone, by 0.6 ps in func and 0.85 ps in shift::
+
+   fail hold/func/FF: -0.000604 ns (at least 0), sw_tx_flit[18] to u_tx_ingress.entry[1][18]$_DFFE_PP_/D;
+        1 of 17442 endpoints miss
+
+The touch-up repairs hold once more on the extracted trim, with a margin
+of 2 ps and HB1xp67 as its only buffer. On eco-5 it found 6 endpoints
+under 2 ps and added 6 cells (touch-1).
+
+The trim's estimates were set on pass-12's database: with the extracted
+wires of the old route, FF hold came out at -0.51 ps after routing
+(trim-1); with whole placement estimates at -2.10 ps over 5 endpoints
+(trim-2); with 60% of the platform's wire values and a guard of 1 ps at
++5.03 ps (trim-3, 2,439 hold cells, 236 ports over 20 ps on their worst
+path).
+
+4. Clock skew
+=============
+
+The spares moved the placement, and with it the tree's clustering,
+although the tree stage reported the same spread as pass-12. On eco-5's
+routed tree the own clock report failed the skew target at SS::
+
+   clk      all         8069    292.9    336.6    379.9     87.1
+   latest clk sink: 379.9 ps at u_tx_ingress.entry[1][404]$_DFFE_PP_/CLK
+   FAIL clk skew 87.1 ps over 62.5 ps
+
+The latest branch hung below an ICGx1 whose output net the split
+session had split: the copy of the branch's BUFx12 was fed from the
+gate's output, the gate's slew rose to 112 ps and its branch arrived
+25 ps later. The split session now takes no net whose copy would hang on
+a clock gate. split-2 gave 77.5 ps at SS and 58.0 ps at FF. Its latest
+sinks are a whole subtree of the free tree (leaves at 363 to 371 ps),
+and its earliest a gated branch of the transmit framer (35 leaves at 306
+to 309 ps) and four memory leaves (294 to 303 ps).
+
+bal-1 tried a third fix on split-2's database: an own session
+(``flow/eco_balance.tcl``) that times the split and extracted tree at
+SS, finds each clock net whose subtree ends more than the target less
+5 ps before the latest sink, and puts a BUFx4 in front of the highest
+such net. It chose 20 nets, among them the clk leaf above the framer's
+gated branch and the four memory leaves, routed them with no violation,
+and the clock report passed::
+
+   clk      all         8069    312.1    336.8    371.4     59.3
+   earliest clk sink: 312.1 ps at u_tx_framer.wr_data[82]$_SDFFCE_PP0P_/CLK
+   clock_report: PASS
+
+The session is a stage of the flow from commit 587be50, between the
+split and the repair. It came after pass-13 and pass-14 had started, so
+no clean run holds it yet.
+
+.. table:: Clock skew at SS and FF (ps), own clock report
+
+   ========  ====================================  ======  ======
+   Run       Change                                SS      FF
+   ========  ====================================  ======  ======
+   pass-12   release 1.1                           58.6    39.2
+   eco-5     spares, release 1.1's split           87.1    59.7
+   split-2   no split copy on a clock gate         77.5    58.0
+   bal-1     early branches delayed                59.3    51.9
+   ========  ====================================  ======  ======
+
+5. Release runs
+===============
+
+pass-13 and pass-14 ran side by side from two clean clones of commit
+58dba15. Their global-route, routed and split databases are identical
+byte for byte, where pass-11's and pass-12's had differed from the split
+session on. That session destroyed the wires of the nets it reroutes in
+the order of their object handles, which carry addresses that change
+from session to session; it now takes them by name. On pass-13's split
+database the clock report read 68.4 ps at SS and 50.3 ps at FF, so the
+skew target at SS is missed in both runs.
+
+RELEASE_FIGURES
+
+6. What failed or went unchecked
+================================
+
+* The clock skew target at SS: 87.1 ps on eco-5, 77.5 ps on split-2 and
+  68.4 ps on pass-13's split database. The third fix (bal-1, 59.3 ps) is
+  in the flow from commit 587be50 but in no clean run.
+* eco-5 failed sign-off's structure check on the 54 open spare-flop
+  clock pins (mended in 58dba15's spare script) and its slack check on
+  one hold path (-0.6 ps at FF, answered by the touch-up). Its own spare
+  check failed on the same open pins.
+* touch-1 was stopped during its detailed route, once its repair had
+  been seen, to free the cores for pass-13 and pass-14.
+* The trim's wire factor of 0.6 and its guard of 1 ps were fitted on
+  pass-12's database alone. It judges setup, slew and load only on the
+  cell's two nets and its driver's pin.
+* No spare was taken into use: joining a spare flop to its leaf and its
+  chain by metal is left to the first metal-only change.
+* The layout picture of eco-5 (``eco-5-layout.png``) is the flow's own
+  picture of the trial's final database; it draws no routing and leaves
+  the M8 and M9 grid out.

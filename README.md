@@ -38,6 +38,21 @@ any checkout, no hold repair at global route (whose first route detours
 clock nets that later routes take back), and clock leaves over 60 ps of
 routed slew split after routing.
 
+Release 1.2 (spare cells for metal-only changes, hold cells trimmed to
+their need, a base that rebuilds byte for byte, and the views check in
+`make signoff`) is not released yet. Its work stands on the branch
+`rel12`, whose flow main does not carry, because no clean run of it has
+met every target: the release runs pass-13 and pass-14 (commit 58dba15)
+miss the clock skew target at SS (68.4 ps on pass-13's split database,
+against 62.5 ps). The stage that delays early clock branches on the
+routed tree, which took trial bal-1 from 77.5 ps to 59.3 ps, is on the
+branch from commit 587be50 and in no clean run yet. The run record is
+`runs/release_1_2.rst`. Trial eco-5 showed the rest: 27 spare groups
+(378 RVT cells, 48.0 um2) placed within 28.2 um of every row point,
+2,578 hold cells against 3,510, and 20 of 1,013 input ports over 20 ps
+of hold slack at all three corners against 784 of 1,034
+(`runs/hold_classes_eco5.txt`, layout `runs/eco-5-layout.png`).
+
 The table below gives the targets and the figures of pass-11, which
 pass-12 repeated.
 
@@ -101,6 +116,9 @@ notes with the hand-off views and the design review table are in
   all three corners, with 1,045 cells, against a worst need of 38.6 ps at
   FF (`runs/hold_classes_pass10.txt`). The cells are placed after the
   tree on placement parasitics against the flow's own reference register.
+  On the branch `rel12` the tree stage gives input ports no margin and a
+  trim stage removes or sizes down hold cells after the routed repair:
+  20 of 1,013 ports over 20 ps in trial eco-5.
 - The global router gives the clock layers only to clock nets that drive
   no register, so leaf nets route on M2 to M7 like signals. Leaves that
   come out slow are split after routing (13 nets in pass-10 and
@@ -109,8 +127,11 @@ notes with the hand-off views and the design review table are in
 - Repeatability holds in the figures but not fully in the bytes: pass-12's
   netlist and all sign-off figures equal pass-11's, but its databases
   from the split session on differ from pass-11's in byte order (same
-  sizes), where pass-10's and pass-11's were identical. The cause was
-  not traced.
+  sizes), where pass-10's and pass-11's were identical. The cause is
+  found: the split session destroyed wires in the order of object
+  handles, whose addresses change from session to session. The branch
+  `rel12` orders them by net name, and there pass-13's and pass-14's
+  databases are identical through the split.
 - The scan order is by clock group, not refined by clock leaf after the
   tree.
 - DRT-1231 (a pin without an access point in the repair session's
@@ -126,5 +147,6 @@ notes with the hand-off views and the design review table are in
 - The repair stage's sessions read both SIMPLE_RVT_FF files of the kit,
   which carry one library name; OpenSTA keeps the first read. The views
   stage reads one file per family.
-- The views check (`make views-check`) is not part of `make signoff`, and
-  the abstract was not tried by a chip-level router.
+- The views check (`make views-check`) is not part of `make signoff` on
+  main (it is on the branch `rel12`), and the abstract was not tried by a
+  chip-level router.
