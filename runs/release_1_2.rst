@@ -150,7 +150,7 @@ from session to session; it now takes them by name. On pass-13's split
 database the clock report read 68.4 ps at SS and 50.3 ps at FF, so the
 skew target at SS is missed in both runs.
 
-RELEASE_FIGURES
+Their sign-off and own checks had not ended when this record was last written.
 
 6. What failed or went unchecked
 ================================
