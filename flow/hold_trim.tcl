@@ -48,7 +48,7 @@ proc corner_slacks {} {
 }
 set slacks_before [corner_slacks]
 
-# ------------------------------------------------------------- helpers --
+# ---------------------------------------------------------- procedures --
 proc timing_pin {iterm} {
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {$pin eq "NULL" || $pin eq ""} {
