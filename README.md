@@ -92,11 +92,14 @@ home folder (2 steps passed), its two steps running side by side.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, and beside them the flow through placement with its own checks and the early sign-off run; the goals wait for `make signoff`, since the outline's goal is measured on the routed database |
-| `make signoff` | every flow stage to GDS and the hand-off views, the whole sign-off run, the Vt check of every netlist and database, and the project's own checks |
+| `make signoff` | every flow stage to GDS and the hand-off views with the final database's checksum and the layout picture, the whole sign-off run, the Vt check of every netlist and database, the project's own checks and the views check |
 | `make bench`, `make bench-selftest` | the testbench on the RTL, and the bench on two broken copies of the RTL, where it must fail |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | the flow stages, each rerun when its inputs' content changes; `eco` splits each clock net whose sinks see more than 60 ps of routed slew at SS, then repairs slew, load, setup and hold on the routed database's extracted parasitics; `views` writes GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, and SDC of modes func and shift that reads without sign-off's SDC procedures, to `build/flow/views` |
 | `make signoff-vt`, `make vt-selftest` | the threshold mix of every netlist and database from synthesis to the final one, written to `build/flow/views`, and the check on an SLVT cell planted in a netlist and in the final database and on a missing file |
-| `make own-checks`, `make own-checks-selftest` | scan shift through every chain, the four-state reset simulation and the clock report (skew at SS and FF, utilization, hold-repair cells) on the final database, and each on its bad case |
+| `make own-checks`, `make own-checks-selftest` | scan shift through every chain, the four-state reset simulation, the clock report (skew at SS and FF, utilization, hold-repair cells) and the spare check on the final database, and each on its bad case |
+| `make spare-check`, `make spare-selftest` | the spare groups (cells, ties, open outputs, dont_touch, reach of 30 um, the same spares as the placed database) and the check on a spare with a floating input and on a spare removed |
+| `make db-checksum`, `make db-checksum-selftest` | the checksum of the final database's canonical dump (instances, places, routed wires and vias), and the check that one moved cell changes it |
+| `make trim`, `make layout-picture` | the hold trim and touch-up after the routed repair; the layout picture with macros, rows, cell density and spare groups, without the M8 and M9 grid |
 | `make hold-classes`, `make hold-classes-selftest` | the hold repair cells of the final database by class, with their delay and the hold slack at SS, TT and FF, and the table's refusal of a parasitics folder without a whole FF corner |
 | `make views-check`, `make views-selftest` | each hand-off view read back once (LEF beside a top, model arcs against the flat block, netlist against the database, SDC read alone against the committed SDC with sign-off's procedures, on sign-off's parasitics), and each check on its bad view |
 | `make place-report`, `grt-picture`, `final-picture` | placement figures and picture, the global-route usage map, the layout picture |
