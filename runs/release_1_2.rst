@@ -150,13 +150,60 @@ from session to session; it now takes them by name. On pass-13's split
 database the clock report read 68.4 ps at SS and 50.3 ps at FF, so the
 skew target at SS is missed in both runs.
 
-Their sign-off and own checks had not ended when this record was last written.
+Both runs gave SIGNOFF PASS with 27 checks, in modes func and shift at
+SS, TT and FF, with the same figures, all but the RTL simulation's time.
+Their final databases are identical, and the checksum of the canonical
+dump is the same in both (``runs/pass-13.sha256``)::
+
+   b7c5a7bf8332c032597353bfbadd5a0649c08dfcb2f402a2fc2a7c2a4039faf5  6_final_dump.txt
+
+The GDS files differ in their header only (byte 22, the write date).
+The Vt check passed, and of the own checks the scan shift (16 chains of
+8,144 flops, 54 spare flops set aside), the reset simulation and the
+spare check passed. The clock report failed on skew at SS::
+
+   clk      all         8069    294.6    336.3    363.5     68.9
+   FAIL clk skew 68.9 ps over 62.5 ps
+
+so ``make signoff`` ended with the own step failed in both runs.
+
+.. table:: Release 1.1 against pass-13 (pass-14 equal)
+
+   ====================================  ==============  ==============
+   Figure                                pass-12         pass-13
+   ====================================  ==============  ==============
+   Setup at SS, func (ns)                +0.032          +0.021
+   Hold, worst of modes and corners (ns) +0.005          +0.001
+   Port registers from the mean (ps)     23.8            27.8
+   Clock pin slew at TT (ps)             49.1            33.4
+   Clock skew SS / FF, own report (ps)   58.6 / 39.2     68.9 / 50.9
+   Hold-repair cells                     3,510           2,393
+   Input ports over 20 ps, all corners   784 of 1,034    173 of 1,010
+   Spare cells                           none            378 (48.0 um2)
+   Utilization, own report               58.81%          58.97% with taps
+   Cell area (um2), placed cells         8,372 / 59,657  8,248 / 58,962
+   Power (mW), IR drop                   99.2, 1.92%     99.1, 1.92%
+   Wire length (um)                      472,805         474,045
+   Run time (s)                          9,078           12,837
+   ====================================  ==============  ==============
+
+The hold cells of pass-13 are 1,000 HB1xp67, 339 HB2xp67, 398 HB3xp67,
+655 HB4xp67 and one BUFx2 (``hold_classes_pass13.txt``). The trim
+removed 1,031 of 3,423 and sized 1,736 down. 173 input ports still keep
+more than 20 ps of hold slack at all three corners, each with one cell
+of its own. The trim kept those cells where a smaller one would have
+taken a path through the cell or its driver under the margin and the
+guard, or broken setup or a limit; which test held each cell was not
+traced. The touch-up found one endpoint under 2 ps and added one hold
+cell, and 28 more cells for a slew miss and setup paths. The runs were
+slower than pass-12 because trials shared the cores for their first
+hour.
 
 6. What failed or went unchecked
 ================================
 
 * The clock skew target at SS: 87.1 ps on eco-5, 77.5 ps on split-2 and
-  68.4 ps on pass-13's split database. The third fix (bal-1, 59.3 ps) is
+  68.9 ps in pass-13 and pass-14, whose own clock report failed. The third fix (bal-1, 59.3 ps) is
   in the flow from commit 587be50 but in no clean run.
 * eco-5 failed sign-off's structure check on the 54 open spare-flop
   clock pins (mended in 58dba15's spare script) and its slack check on
@@ -167,6 +214,10 @@ Their sign-off and own checks had not ended when this record was last written.
 * The trim's wire factor of 0.6 and its guard of 1 ps were fitted on
   pass-12's database alone. It judges setup, slew and load only on the
   cell's two nets and its driver's pin.
+* 173 input ports keep more than 20 ps of hold slack at all three
+  corners in pass-13, and why the trim kept each of their cells was not
+  traced.
+* The views check of pass-13 and pass-14 VIEWS_RESULT
 * No spare was taken into use: joining a spare flop to its leaf and its
   chain by metal is left to the first metal-only change.
 * The layout picture of eco-5 (``eco-5-layout.png``) is the flow's own

@@ -52,6 +52,8 @@ Overflow is from the global route.
    touch-1     ECO, stopped        --        --        --        --        --    --         2,584       --       release_1_2.rst
    split-2     ECO detailed route  --        --        --        --        0     --         --          77.5     release_1_2.rst
    bal-1       ECO detailed route  --        --        --        --        0     --         --          59.3     release_1_2.rst
+   pass-13     sign-off            +0.021    0.000     +0.001    0         0     8,248      2,393       68.9     release_1_2.rst
+   pass-14     sign-off            +0.021    0.000     +0.001    0         0     8,248      2,393       68.9     release_1_2.rst
    ==========  ==================  ========  ========  ========  ========  ====  =========  ==========  =======  ====================
 
 Before the clock tree, slack is read at SS on placement parasitics with
@@ -75,9 +77,11 @@ its repair before it was stopped, and split-2's and bal-1's skew the own
 clock report's on their extracted databases. eco-5's figures are its
 sign-off run's, on a database whose spare flops had open clock pins.
 
-``signoff.csv`` holds the figures of pass-11, which pass-12 wrote again unchanged, as the
+``signoff.csv`` on the branch ``rel12`` holds pass-13's figures, and on
+main those of pass-11, which pass-12 wrote again unchanged, as the
 sign-off command's ``--record`` option writes them.
 
-``hold_classes_pass5.txt``, ``hold_classes_pass7.txt`` and
-``hold_classes_pass10.txt`` sort pass-5's, pass-7's and pass-10's hold cells by the paths they serve and time each class at
+``hold_classes_pass5.txt``, ``hold_classes_pass7.txt``,
+``hold_classes_pass10.txt``, ``hold_classes_eco5.txt`` and
+``hold_classes_pass13.txt`` sort those runs' hold cells by the paths they serve and time each class at
 SS, TT and FF (``make hold-classes``).

@@ -41,17 +41,20 @@ routed slew split after routing.
 Release 1.2 (spare cells for metal-only changes, hold cells trimmed to
 their need, a base that rebuilds byte for byte, and the views check in
 `make signoff`) is not released yet. Its work stands on the branch
-`rel12`, whose flow main does not carry, because no clean run of it has
-met every target: the release runs pass-13 and pass-14 (commit 58dba15)
-miss the clock skew target at SS (68.4 ps on pass-13's split database,
-against 62.5 ps). The stage that delays early clock branches on the
-routed tree, which took trial bal-1 from 77.5 ps to 59.3 ps, is on the
-branch from commit 587be50 and in no clean run yet. The run record is
-`runs/release_1_2.rst`. Trial eco-5 showed the rest: 27 spare groups
-(378 RVT cells, 48.0 um2) placed within 28.2 um of every row point,
-2,578 hold cells against 3,510, and 20 of 1,013 input ports over 20 ps
-of hold slack at all three corners against 784 of 1,034
-(`runs/hold_classes_eco5.txt`, layout `runs/eco-5-layout.png`).
+`rel12`, whose flow main does not carry. `make signoff` from two clean
+clones of branch commit 58dba15 (runs pass-13 and pass-14, side by side,
+12,837 s each) gave SIGNOFF PASS with 27 checks and the same figures,
+identical final databases and the same checksum of the final database's
+canonical dump (`runs/pass-13.sha256`). The Vt check, scan shift, reset
+simulation and spare check passed, but the own clock report failed:
+68.9 ps of skew at SS against 62.5 ps (50.9 ps at FF). The stage that
+delays early clock branches on the routed tree, which took trial bal-1
+from 77.5 ps to 59.3 ps, is on the branch from commit 587be50 and in no
+clean run yet. pass-13 has 27 spare groups (378 RVT cells, 48.0 um2)
+within 28.2 um of every row point, 2,393 hold cells against 3,510, and
+173 of 1,010 input ports over 20 ps of hold slack at all three corners
+against 784 of 1,034 (`runs/hold_classes_pass13.txt`, layout
+`runs/pass-13-layout.png`). The run record is `runs/release_1_2.rst`.
 
 The table below gives the targets and the figures of pass-11, which
 pass-12 repeated.
@@ -114,6 +117,12 @@ notes with the hand-off views and the design review table are in
 
 ## Open items
 
+- Release 1.2 is not released: its clean runs pass-13 and pass-14 miss
+  the clock skew target at SS (68.9 ps against 62.5 ps). Three fixes were
+  tried: the release 1.1 flow on the spare placement gave 87.1 ps (trial
+  eco-5), no split copy on a clock gate 77.5 ps (split-2, in pass-13 as
+  68.9 ps), and early branches delayed on the routed tree 59.3 ps
+  (bal-1, on the branch from commit 587be50, in no clean run yet).
 - Input ports stay over-repaired by about one hold-buffer step: in
   pass-10, 784 of 1,034 input ports keep more than 20 ps of hold slack at
   all three corners, with 1,045 cells, against a worst need of 38.6 ps at
@@ -121,7 +130,7 @@ notes with the hand-off views and the design review table are in
   tree on placement parasitics against the flow's own reference register.
   On the branch `rel12` the tree stage gives input ports no margin and a
   trim stage removes or sizes down hold cells after the routed repair:
-  20 of 1,013 ports over 20 ps in trial eco-5.
+  173 of 1,010 ports over 20 ps in pass-13.
 - The global router gives the clock layers only to clock nets that drive
   no register, so leaf nets route on M2 to M7 like signals. Leaves that
   come out slow are split after routing (13 nets in pass-10 and
@@ -134,7 +143,7 @@ notes with the hand-off views and the design review table are in
   found: the split session destroyed wires in the order of object
   handles, whose addresses change from session to session. The branch
   `rel12` orders them by net name, and there pass-13's and pass-14's
-  databases are identical through the split.
+  final databases are identical.
 - The scan order is by clock group, not refined by clock leaf after the
   tree.
 - DRT-1231 (a pin without an access point in the repair session's
