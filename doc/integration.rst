@@ -254,6 +254,8 @@ every view back once, as listed below.
                                    read without sign-off's procedures        of the committed SDC at every corner
    ``braeburn_llr_vt_mix.txt``     cells and area by threshold, synthesis    no SLVT cell in any of 25 files
                                    to the final database
+   ``6_final.sha256``              checksum of the final database's          equal in pass-13 and pass-14, two
+                                   canonical dump (``6_final_dump.txt.gz``)  clean builds of one commit
    ==============================  ========================================  ========================================
 
 The timing models hold the block as timed from its ``clk`` pin with an
