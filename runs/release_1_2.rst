@@ -165,7 +165,8 @@ spare check passed. The clock report failed on skew at SS::
    clk      all         8069    294.6    336.3    363.5     68.9
    FAIL clk skew 68.9 ps over 62.5 ps
 
-so ``make signoff`` ended with the own step failed in both runs.
+so ``make signoff`` ended with the own step failed in both runs, its
+other four steps (flow, sign-off, Vt check and views check) passed.
 
 .. table:: Release 1.1 against pass-13 (pass-14 equal)
 
@@ -184,7 +185,7 @@ so ``make signoff`` ended with the own step failed in both runs.
    Cell area (um2), placed cells         8,372 / 59,657  8,248 / 58,962
    Power (mW), IR drop                   99.2, 1.92%     99.1, 1.92%
    Wire length (um)                      472,805         474,045
-   Run time (s)                          9,078           12,837
+   Run time (s)                          9,078           12,987
    ====================================  ==============  ==============
 
 The hold cells of pass-13 are 1,000 HB1xp67, 339 HB2xp67, 398 HB3xp67,
@@ -217,7 +218,6 @@ hour.
 * 173 input ports keep more than 20 ps of hold slack at all three
   corners in pass-13, and why the trim kept each of their cells was not
   traced.
-* The views check of pass-13 and pass-14 VIEWS_RESULT
 * No spare was taken into use: joining a spare flop to its leaf and its
   chain by metal is left to the first metal-only change.
 * The layout picture of eco-5 (``eco-5-layout.png``) is the flow's own

@@ -43,10 +43,11 @@ their need, a base that rebuilds byte for byte, and the views check in
 `make signoff`) is not released yet. Its work stands on the branch
 `rel12`, whose flow main does not carry. `make signoff` from two clean
 clones of branch commit 58dba15 (runs pass-13 and pass-14, side by side,
-12,837 s each) gave SIGNOFF PASS with 27 checks and the same figures,
+12,987 s and 12,884 s) gave SIGNOFF PASS with 27 checks and the same figures,
 identical final databases and the same checksum of the final database's
 canonical dump (`runs/pass-13.sha256`). The Vt check, scan shift, reset
-simulation and spare check passed, but the own clock report failed:
+simulation, spare check and views check passed, but the own clock
+report failed:
 68.9 ps of skew at SS against 62.5 ps (50.9 ps at FF). The stage that
 delays early clock branches on the routed tree, which took trial bal-1
 from 77.5 ps to 59.3 ps, is on the branch from commit 587be50 and in no
