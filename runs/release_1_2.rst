@@ -22,8 +22,8 @@ routed databases of trials before the release runs.
   database, stopped during its detailed route once its repair was seen.
 * split-2: the split session of commit 58dba15 on eco-5's routed
   database, with the clock report on its extraction.
-* bal-1: an own session that delays early clock branches, on split-2's
-  database (section 4).
+* bal-1 and bal-2: an own session that delays early clock branches, on
+  split-2's and on pass-13's split database (section 4).
 * trim-1 to trim-3: the hold trim session on pass-12's repaired database,
   each in a session of its own while the trim's estimates were set.
 * pass-13 and pass-14: ``make signoff`` from two clean clones of commit
@@ -123,6 +123,12 @@ and the clock report passed::
    earliest clk sink: 312.1 ps at u_tx_framer.wr_data[82]$_SDFFCE_PP0P_/CLK
    clock_report: PASS
 
+bal-2 ran the same session on pass-13's split and extracted database.
+It chose 6 nets, the four memory leaves and the two nets of one balance
+buffer, routed them with no violation, and the clock report read 51.3 ps
+at SS and 39.0 ps at FF, against 68.4 ps and 50.3 ps before. Hold after
+the later repair was not measured on either trial.
+
 The session is a stage of the flow from commit 587be50, between the
 split and the repair. It came after pass-13 and pass-14 had started, so
 no clean run holds it yet.
@@ -136,6 +142,8 @@ no clean run holds it yet.
    eco-5     spares, release 1.1's split           87.1    59.7
    split-2   no split copy on a clock gate         77.5    58.0
    bal-1     early branches delayed                59.3    51.9
+   pass-13   split database, as released           68.4    50.3
+   bal-2     pass-13's, early branches delayed     51.3    39.0
    ========  ====================================  ======  ======
 
 5. Release runs

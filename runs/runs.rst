@@ -52,6 +52,7 @@ Overflow is from the global route.
    touch-1     ECO, stopped        --        --        --        --        --    --         2,584       --       release_1_2.rst
    split-2     ECO detailed route  --        --        --        --        0     --         --          77.5     release_1_2.rst
    bal-1       ECO detailed route  --        --        --        --        0     --         --          59.3     release_1_2.rst
+   bal-2       ECO detailed route  --        --        --        --        0     --         --          51.3     release_1_2.rst
    pass-13     sign-off            +0.021    0.000     +0.001    0         0     8,248      2,393       68.9     release_1_2.rst
    pass-14     sign-off            +0.021    0.000     +0.001    0         0     8,248      2,393       68.9     release_1_2.rst
    ==========  ==================  ========  ========  ========  ========  ====  =========  ==========  =======  ====================
@@ -73,7 +74,7 @@ out fill, taps and macros.
 
 grt-1's and grt-2's slack is the flow's after the global-route repair,
 trim-3's the flow's own on its extraction, touch-1's hold cells those of
-its repair before it was stopped, and split-2's and bal-1's skew the own
+its repair before it was stopped, and split-2's, bal-1's and bal-2's skew the own
 clock report's on their extracted databases. eco-5's figures are its
 sign-off run's, on a database whose spare flops had open clock pins.
 

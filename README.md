@@ -123,7 +123,8 @@ notes with the hand-off views and the design review table are in
   tried: the release 1.1 flow on the spare placement gave 87.1 ps (trial
   eco-5), no split copy on a clock gate 77.5 ps (split-2, in pass-13 as
   68.9 ps), and early branches delayed on the routed tree 59.3 ps
-  (bal-1, on the branch from commit 587be50, in no clean run yet).
+  (bal-1) and 51.3 ps on pass-13's own split database (bal-2), on the
+  branch from commit 587be50 and in no clean run yet.
 - Input ports stay over-repaired by about one hold-buffer step: in
   pass-10, 784 of 1,034 input ports keep more than 20 ps of hold slack at
   all three corners, with 1,045 cells, against a worst need of 38.6 ps at
