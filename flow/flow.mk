@@ -323,8 +323,9 @@ layout-picture: $(FLOW_BUILD)/layout.png
 # ---------------------------------------------------------- hand-off views --
 # The views stage first writes the checksum of the final database's
 # canonical dump (6_final.sha256), which a metal-only change must match
-# on its rebuilt base (specification, section 9.5). Each corner's session extracts that corner's parasitics and writes its
-# timing model, and the TT session also the abstract (views.tcl). Each
+# on its rebuilt base (specification, section 9.5). Each corner's
+# session extracts that corner's parasitics and writes its timing model,
+# and the TT session also the abstract (views.tcl). Each
 # mode's constraints are written so that they read without sign-off's SDC
 # procedures, in a session with all three corners (views_sdc.tcl). The
 # GDS goes out as built, so its note is the checksum list beside it.
