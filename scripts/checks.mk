@@ -36,11 +36,14 @@ VIEWS_CHECK_RUN  = $(CHECKS_SCRIPTS)/views_check --views $(CHECKS_VIEWS) --resul
 
 # Hold repair cells by class, on a routed database and the folder of its
 # SS, TT and FF parasitics. HOLD_RUN names the run in the table's first line.
+# HOLD_TRIM, the hold trim's report, adds the trim's reading of each port
+# that stays over-repaired at all three corners; empty leaves it out.
 HOLD_ODB      ?= $(CHECKS_ODB)
 HOLD_SPEF     ?= $(CHECKS_PROJECT)/build/signoff/braeburn_llr/parasitics
 HOLD_PLATFORM ?= $(CHECKS_PROJECT)/build/flow/platform/asap7
 HOLD_RUN      ?=
 HOLD_OUT      ?= $(CHECKS_OUT)/hold_classes
+HOLD_TRIM     ?= $(CHECKS_PROJECT)/build/flow/reports/asap7/braeburn_llr/base/5_4_trim.txt
 HOLD_CLASSES   = $(CHECKS_SCRIPTS)/hold_classes --platform $(HOLD_PLATFORM) $(if $(HOLD_RUN),--run $(HOLD_RUN))
 
 .PHONY: scan-shift reset-xsim clock-report spare-check own-checks own-checks-selftest spare-selftest \
@@ -60,7 +63,7 @@ spare-check:
 	$(SPARE_CHECK_RUN)
 
 hold-classes:
-	$(HOLD_CLASSES) $(HOLD_ODB) $(HOLD_SPEF) --out $(HOLD_OUT)
+	$(HOLD_CLASSES) $(HOLD_ODB) $(HOLD_SPEF) --out $(HOLD_OUT) $(if $(HOLD_TRIM),--trim $(HOLD_TRIM))
 
 # Every check runs even after one has failed.
 own-checks:
@@ -119,7 +122,8 @@ spare-selftest:
 	@echo "spare-selftest: both bad spare databases failed as they must"
 
 # The table must not come out of a parasitics folder that lacks FF.spef or
-# whose FF.spef is cut short.
+# whose FF.spef is cut short, nor of a trim report with a row that it cannot
+# read (here a resized cell without its new master).
 hold-classes-selftest:
 	@mkdir -p $(CHECKS_BAD)
 	$(CHECKS_CASES)/hold_spef_bad.sh missing $(HOLD_SPEF) $(CHECKS_BAD)/spef_missing
@@ -128,7 +132,11 @@ hold-classes-selftest:
 	$(CHECKS_CASES)/hold_spef_bad.sh cut $(HOLD_SPEF) $(CHECKS_BAD)/spef_cut
 	! $(HOLD_CLASSES) $(HOLD_ODB) $(CHECKS_BAD)/spef_cut --out $(CHECKS_BAD)/hold_cut > $(CHECKS_BAD)/hold_cut.log 2>&1
 	grep -q 'session FF: .*loaded drivers have no parasitics' $(CHECKS_BAD)/hold_cut.log
-	@echo "hold-classes-selftest: both bad parasitics folders failed as they must"
+	{ cat $(HOLD_TRIM); echo 'hold0 HB4xp67_ASAP7_75t_R resized - 30.0 6.0'; } > $(CHECKS_BAD)/trim_bad.txt
+	! $(HOLD_CLASSES) $(HOLD_ODB) $(HOLD_SPEF) --trim $(CHECKS_BAD)/trim_bad.txt --out $(CHECKS_BAD)/hold_trim \
+	  > $(CHECKS_BAD)/hold_trim.log 2>&1
+	grep -q 'FAIL (unparsed line .* of .*trim_bad.txt: hold0 ' $(CHECKS_BAD)/hold_trim.log
+	@echo "hold-classes-selftest: both bad parasitics folders and the bad trim report failed as they must"
 
 # -------------------------------------------------------- hand-off views --
 views-check:
