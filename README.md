@@ -104,7 +104,7 @@ home folder (2 steps passed), its two steps running side by side.
 | `make spare-check`, `make spare-selftest` | the spare groups (cells, ties, open outputs, dont_touch, reach of 30 um, the same spares as the placed database) and the check on a spare with a floating input and on a spare removed |
 | `make db-checksum`, `make db-checksum-selftest` | the checksum of the final database's canonical dump (instances, places, routed wires and vias), and the check that one moved cell changes it |
 | `make trim`, `make layout-picture` | the hold trim and touch-up after the routed repair; the layout picture with macros, rows, cell density and spare groups, without the M8 and M9 grid |
-| `make hold-classes`, `make hold-classes-selftest` | the hold repair cells of the final database by class, with their delay and the hold slack at SS, TT and FF, and the table's refusal of a parasitics folder without a whole FF corner |
+| `make hold-classes`, `make hold-classes-selftest` | the hold repair cells of the final database by class, with their delay and the hold slack at SS, TT and FF, and the hold trim's action and estimate for each port still over-repaired at all three corners; the table's refusal of a parasitics folder without a whole FF corner and of a trim report row that does not parse |
 | `make views-check`, `make views-selftest` | each hand-off view read back once (LEF beside a top, model arcs against the flat block, netlist against the database, SDC read alone against the committed SDC with sign-off's procedures, on sign-off's parasitics), and each check on its bad view |
 | `make place-report`, `grt-picture`, `final-picture` | placement figures and picture, the global-route usage map, the layout picture |
 | `make model`, `make model-original` | the Murphi protocol models with the specified rules, and with the earlier rules that fail |
