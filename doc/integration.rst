@@ -7,11 +7,12 @@ Braeburn-LLR integration notes
 
 Braeburn-LLR is one flat hard block, ``braeburn_llr``, on ASAP7 with RVT
 and LVT cells and twelve memory macros. Its outline is 239.43 x 121.87 um
-with the long edge to the south (run pass-11). It abuts the port's PCS on
+with the long edge to the south (run pass-15). It abuts the port's PCS on
 its south edge and the switch buffers on its north edge. The AXI4-Lite
 pins are on the west edge, and the clock, reset and scan pins on the
-east edge. Every figure below comes from the signed-off run pass-11 of
-release 1.1 or from the check of its hand-off views, run views-2.
+east edge. Every figure below comes from the signed-off run pass-15 of
+release 1.2 or from the check of its hand-off views in that run, which
+pass-16 repeated.
 
 2. Pins and layers
 ==================
@@ -19,7 +20,7 @@ release 1.1 or from the check of its hand-off views, run views-2.
 Every signal pin is a 0.024 x 0.384 um rectangle on the die edge, on M5
 along the north and south edges and on M4 along the east and west edges.
 A pin is reached from outside the block on its own layer. The pins of
-each edge are listed below (views-2, from the LEF).
+each edge are listed below (pass-15's views check, from the LEF).
 
 .. table:: Signal pins by edge
 
@@ -54,8 +55,8 @@ asserted.
 
 The block's clock tree adds the insertion delays below between the
 ``clk`` pin and its registers. They are the mean arrivals against which
-the port budgets count (pass-11, sign-off, mode func). The port registers
-lie within 19.2 ps of the ``clk`` mean at SS, against the
+the port budgets count (pass-15, sign-off, mode func). The port registers
+lie within 27.4 ps of the ``clk`` mean at SS, against the
 specification's 62.5 ps (5% of the period).
 
 .. table:: Mean clock arrival at the registers, from the clk pin
@@ -63,8 +64,8 @@ specification's 62.5 ps (5% of the period).
    =========  ========  ========  ========
    Clock      SS        TT        FF
    =========  ========  ========  ========
-   clk        331.6 ps  244.3 ps  195.6 ps
-   axi_clk    309.6 ps  229.5 ps  184.7 ps
+   clk        336.3 ps  249.1 ps  200.5 ps
+   axi_clk    311.3 ps  231.3 ps  186.7 ps
    =========  ========  ========  ========
 
 4. Resets
@@ -161,13 +162,13 @@ The block's supply pins are its VDD and VSS straps, 1.6 um wide at a
 21.6 um pitch, vertical on M9 and horizontal on M8, and the power comes
 from above. Alone, with ideal supplies at its M9 pins, the block drops
 1.92% (13.4 mV) on VSS and 1.54% (10.8 mV) on VDD, against the
-specification's 3% per rail (pass-11, sign-off, static). A chip-level
+specification's 3% per rail (pass-15, sign-off, static). A chip-level
 grid adds its own drop from the bumps to those pins, so the sum must fit
 the chip's budget.
 
-The block draws 99.2 mW at the activity of the workload test, in mode
-func at TT (pass-11, sign-off). The memories take 73.0 mW of it, the clock
-network 4.9 mW, registers 9.4 mW and logic 12.0 mW. The memories have
+The block draws 99.1 mW at the activity of the workload test, in mode
+func at TT (pass-15, sign-off). The memories take 73.0 mW of it, the clock
+network 5.0 mW, registers 9.3 mW and logic 11.8 mW. The memories have
 typical-only timing and power views, and the activity leaves out
 glitches, so the power and the IR drop are estimates.
 
@@ -230,39 +231,39 @@ database; the final database holds the same spares, master for master.
 
 ``make views`` writes the hand-off views to ``build/flow/views``, and
 ``make signoff-vt`` adds the threshold mix. Each file says what wrote it,
-and ``braeburn_llr_views.md5`` lists their checksums. Run views-2
-(``make views-check`` on pass-11's views and sign-off parasitics) read
-every view back once, as listed below.
+and ``braeburn_llr_views.md5`` lists their checksums. ``make signoff``
+ends with ``make views-check``, which in pass-15 read every view back
+once against its sign-off parasitics, as listed below.
 
 .. table:: Hand-off views
 
-   ==============================  ========================================  ========================================
-   File                            Contents                                  Check (views-2)
-   ==============================  ========================================  ========================================
-   ``braeburn_llr.gds``            the layout as signed off, memories as     the same bytes as pass-11's sign-off
-                                   empty cells as the kit ships them         input
-   ``braeburn_llr.lef``            abstract: pins, M1 to M7 obstructions,    read beside a top that holds the block:
-                                   VDD and VSS on M8 and M9                  2237 pins, each on its edge and
-                                                                             uncovered, every netlist port present
-   ``braeburn_llr_<corner>.lib``   timing models at SS, TT and FF, arcs      three arcs within 2.0 ps of the flat
-                                   from the ``clk`` pin                      block at SS and FF
-   ``braeburn_llr.v``              netlist without fill, decap and taps      59,669 instances of 124 masters, as
-                                                                             in the database
-   ``braeburn_llr_<corner>.spef``  parasitics of the final database at SS,   the same nets and values as sign-off's
-                                   TT and FF                                 extraction
-   ``braeburn_llr_<mode>.sdc``     constraints of modes func and shift,      no warning, worst slacks within 2 ps
-                                   read without sign-off's procedures        of the committed SDC at every corner
-   ``braeburn_llr_vt_mix.txt``     cells and area by threshold, synthesis    no SLVT cell in any of 25 files
-                                   to the final database
-   ``6_final.sha256``              checksum of the final database's          equal in pass-13 and pass-14, two
-                                   canonical dump (``6_final_dump.txt.gz``)  clean builds of one commit
-   ==============================  ========================================  ========================================
+   ============================== ======================================== ========================================
+   File                           Contents                                 Check (pass-15)
+   ============================== ======================================== ========================================
+   ``braeburn_llr.gds``           the layout as signed off, memories as    the same bytes as pass-15's sign-off
+                                  empty cells as the kit ships them        input (md5 of both, not by the check)
+   ``braeburn_llr.lef``           abstract: pins, M1 to M7 obstructions,   read beside a top that holds the block:
+                                  VDD and VSS on M8 and M9                 2237 pins, each on its edge and
+                                                                           uncovered, every netlist port present
+   ``braeburn_llr_<corner>.lib``  timing models at SS, TT and FF, arcs     three arcs within 1.3 ps of the flat
+                                  from the ``clk`` pin                     block at SS and FF
+   ``braeburn_llr.v``             netlist without fill, decap and taps     59,067 instances of 127 masters, as
+                                                                           in the database
+   ``braeburn_llr_<corner>.spef`` parasitics of the final database at SS,  not read back; the views check times
+                                  TT and FF                                on sign-off's own extraction
+   ``braeburn_llr_<mode>.sdc``    constraints of modes func and shift,     no warning, worst slacks within 5.1 ps
+                                  read without sign-off's procedures       of the committed SDC at every corner
+   ``braeburn_llr_vt_mix.txt``    cells and area by threshold, synthesis   no SLVT cell in any of 28 files
+                                  to the final database
+   ``6_final.sha256``             checksum of the final database's         equal in pass-15 and pass-16, two
+                                  canonical dump (``6_final_dump.txt.gz``) clean builds of one commit
+   ============================== ======================================== ========================================
 
 The timing models hold the block as timed from its ``clk`` pin with an
 ideal edge there, without derates, clock uncertainty or input drivers,
 so the chip's own clock driver and margins apply on top. At SS the
 sign-off settings (5% derates and a BUFx4 on ``clk``) make the
-clock-to-output arcs 65 to 71 ps longer than the model's. The AXI arcs
+clock-to-output arcs 64 to 68 ps longer than the model's. The AXI arcs
 also count from ``clk``, since a model cannot name the block's inner
 ``axi_clk``: the chip must time the AXI ports as two-cycle paths, with
 ``axi_clk`` generated from the same ``axi_clk_en`` phase. Arcs through
@@ -273,7 +274,7 @@ same extraction under each corner's name, as sign-off times them. The
 hand-off SDC is for timing the block's netlist with its SPEF. It names
 one reference register for all three corners, where sign-off picks the
 one nearest the mean at each corner, so port slacks differ from
-sign-off's by up to 2 ps (views-2). In mode shift the clock gates must be read
+sign-off's by up to 5.1 ps (pass-15). In mode shift the clock gates must be read
 without the condition ``(ENA) + (!ENA * SE)`` on their clock delay arcs,
 as sign-off and the views stage read them: with ``scan_en`` held at 1,
 OpenSTA otherwise leaves every gated register unclocked.

@@ -1,5 +1,5 @@
 =====================================================================
-Runs grt-1 to pass-14: spare cells, hold trim and a repeatable base
+Runs grt-1 to pass-16: spare cells, hold trim and a repeatable base
 =====================================================================
 
 1. What was run
@@ -29,6 +29,9 @@ routed databases of trials before the release runs.
 * pass-13 and pass-14: ``make signoff`` from two clean clones of commit
   58dba15, side by side, each with empty build and home folders, as one
   command on the pinned 7 threads (section 5).
+* pass-15 and pass-16: the same from two clean clones of commit dfc1328,
+  which adds the balance stage of bal-1 and bal-2 (section 6). pass-15 is
+  release 1.2.
 
 2. Spare cells
 ==============
@@ -130,8 +133,10 @@ at SS and 39.0 ps at FF, against 68.4 ps and 50.3 ps before. Hold after
 the later repair was not measured on either trial.
 
 The session is a stage of the flow from commit 587be50, between the
-split and the repair. It came after pass-13 and pass-14 had started, so
-no clean run holds it yet.
+split and the repair. It came after pass-13 and pass-14 had started;
+pass-15 and pass-16 hold it (section 6). There it chose the same 6 nets
+as in bal-2, the clock report read 51.3 ps at SS on the balanced and
+extracted database, and 51.6 ps at SS and 39.4 ps at FF on the final one.
 
 .. table:: Clock skew at SS and FF (ps), own clock report
 
@@ -144,6 +149,7 @@ no clean run holds it yet.
    bal-1     early branches delayed                59.3    51.9
    pass-13   split database, as released           68.4    50.3
    bal-2     pass-13's, early branches delayed     51.3    39.0
+   pass-15   release 1.2, final database           51.6    39.4
    ========  ====================================  ======  ======
 
 5. Release runs
@@ -208,26 +214,142 @@ cell, and 28 more cells for a slew miss and setup paths. The runs were
 slower than pass-12 because trials shared the cores for their first
 hour.
 
-6. What failed or went unchecked
+6. Release 1.2: pass-15 and pass-16
+===================================
+
+pass-15 and pass-16 ran ``make signoff`` side by side from two clean
+clones of commit dfc1328, each with empty build and home folders, as one
+command on the pinned 7 threads, in 11,227 s and 11,253 s. Both ended
+with all five steps passed (flow, sign-off, Vt check, own checks and
+views check), and sign-off gave SIGNOFF PASS with 27 checks in modes
+func and shift at SS, TT and FF. Their figures are the same, all but the
+RTL simulation's time. pass-15 is release 1.2.
+
+Their placed and tree databases are byte for byte those of pass-13. From
+global route on, the database files of pass-13, pass-15 and pass-16
+differ in a few hundred bytes at the same size, although pass-13's and
+pass-14's had been identical; the global-route logs are the same but for
+the flow's file hash. Their canonical dumps are equal at global route
+(``2ca737cb...`` in all three), at the routed and filled database
+(``ee3040ec...`` in all three) and at the final one, and the DEF and the
+route guides written from pass-15's and pass-16's global-route databases
+are identical. Which part of the database file differs was not traced.
+The final checksum is the same in both runs (``runs/pass-15.sha256``)::
+
+   04768b700cefe3b9c8acf861829942d6f2420d956afabd3fcea9f2725157f778  6_final_dump.txt
+
+The two GDS files differ in 326 bytes; KLayout's layout comparison
+(``LayoutDiff``) found their 164 cells and every shape in them
+identical, so the bytes are the write dates of the header and of each
+cell.
+
+The balance stage chose the six nets of bal-2 (the four memory leaves
+and the two nets of one balance buffer). The repair after it left 3,423
+hold cells. The trim removed 915, sized 997 down to HB1xp67, 410 to
+HB2xp67 and 432 to HB3xp67, and kept 669, and the touch-up found no hold
+or setup miss and added no cell.
+
+.. table:: Release 1.1, pass-13 and release 1.2
+
+   ====================================  ==============  ==============  ==============
+   Figure                                pass-12 (1.1)   pass-13         pass-15 (1.2)
+   ====================================  ==============  ==============  ==============
+   Setup at SS, func (ns)                +0.032          +0.021          +0.044
+   Hold, worst of modes and corners (ns) +0.005          +0.001          +0.0002
+   Port registers from the mean (ps)     23.8            27.8            27.8
+   Clock pin slew at TT (ps)             49.1            33.4            33.5
+   Clock skew SS / FF, own report (ps)   58.6 / 39.2     68.9 / 50.9     51.6 / 39.4
+   Hold-repair cells                     3,510           2,393           2,508
+   Input ports over 20 ps, all corners   784 of 1,034    173 of 1,010    161 of 1,010
+   Spare cells                           none            378 (48.0 um2)  378 (48.0 um2)
+   Utilization, own report               58.81%          58.97% w. taps  58.99% w. taps
+   Cell area (um2), placed cells         8,372 / 59,657  8,248 / 58,962  8,255 / 59,055
+   Power (mW), IR drop                   99.2, 1.92%     99.1, 1.92%     99.1, 1.92%
+   Wire length (um)                      472,805         474,045         474,214
+   Run time (s)                          9,078           12,987          11,227
+   ====================================  ==============  ==============  ==============
+
+Hold in pass-15 is +0.021, +0.010 and +0.003 ns in func at SS, TT and
+FF, and +0.002, +0.007 and +0.0002 ns in shift; the last, 0.17 ps at FF
+in shift, is the smallest margin of the release. Setup is +0.044 ns at
+SS (TT +0.234, FF +0.316), shift +4.355 ns at SS.
+
+The own checks passed: the Vt check over 28 netlists and databases (no
+SLVT cell; final database RVT 80,256 cells and 7,892.6 um2, LVT 59,829
+and 9,051.1 um2 with fill, decap and taps), the scan shift through 16
+chains of 8,144 flops with the 54 spare flops set aside, the reset
+simulation, the clock report (51.6 ps at SS, 39.4 ps at FF, utilization
+58.39% and 58.99% with taps, 2,508 hold-repair cells), and the spare
+check (378 spares, the same as placed; worst row point 28.2 um from
+``spare_g10``). The spare map equals pass-13's line for line
+(``spare_map_pass13.txt``). The views check read every view back.
+
+The hold cells of pass-15 are 997 HB1xp67, 410 HB2xp67, 432 HB3xp67,
+668 HB4xp67 and one BUFx2 (``hold_classes_pass15.txt``). Against pass-13
+the memory-pin class grew from 607 to 721 cells, since the balance stage
+clocks the four memory leaves later: their nets ended at 300 to 302 ps
+at SS before it, and the earliest memory clock pin is at 314.0 ps in
+the final database. 161 input ports
+keep more than 20 ps of hold slack at all three corners, each with one
+cell of its own. Section 6 of the class table gives each the trim's
+action and estimate: the trim had sized 129 of their cells down and kept
+32, refusing every smaller step on its estimates, and their slack now
+lies 4.3 to 105.3 ps (median 11.0 ps) above what the trim estimated. The
+trim's report does not say which of its tests refused a step. The large
+gaps are on 12 flit inputs; on pass-13's database the input net of the
+worst of them, ``sw_tx_flit[401]``, was routed to 24.2 fF of wire, where
+its pin and its hold cell lie 23 um apart (about 2.4 fF on the trim's
+estimate), and the routed path kept 126 ps of hold at FF before the
+trim, against the trim's 23.4 ps (a probe with OpenROAD on pass-13's
+repaired database).
+
+The same section measures the trim's guard on the 1,558 resized cells
+that stand alone on every recorded path through them: 74 came out more
+than the 1 ps guard below the trim's estimate, at most 3.2 ps below
+(pass-13: 69 of 1,455, 3.1 ps). The guard was fitted to the 99th
+percentile of pass-12's removals; on resized cells it covers about 95%.
+The touch-up's 2 ps margin and its repair are there for the rest, and
+in pass-15 they found nothing to repair.
+
+7. What failed or went unchecked
 ================================
 
-* The clock skew target at SS: 87.1 ps on eco-5, 77.5 ps on split-2 and
-  68.9 ps in pass-13 and pass-14, whose own clock report failed. The third fix (bal-1, 59.3 ps) is
-  in the flow from commit 587be50 but in no clean run.
+* The clock skew target at SS was missed by eco-5 (87.1 ps), split-2
+  (77.5 ps) and pass-13 and pass-14 (68.9 ps, own clock report failed).
+  The third fix, the balance stage, met it in pass-15 and pass-16
+  (51.6 ps).
 * eco-5 failed sign-off's structure check on the 54 open spare-flop
   clock pins (mended in 58dba15's spare script) and its slack check on
   one hold path (-0.6 ps at FF, answered by the touch-up). Its own spare
   check failed on the same open pins.
 * touch-1 was stopped during its detailed route, once its repair had
   been seen, to free the cores for pass-13 and pass-14.
+* The input-port target of the specification's hold section is not met:
+  161 input ports with a hold cell keep more than 20 ps of hold slack at
+  all three corners in pass-15 (173 in pass-13). Each is listed with the
+  trim's action and estimate in section 6 of ``hold_classes_pass15.txt``;
+  which of the trim's tests refused each smaller step is not recorded.
 * The trim's wire factor of 0.6 and its guard of 1 ps were fitted on
-  pass-12's database alone. It judges setup, slew and load only on the
-  cell's two nets and its driver's pin.
-* 173 input ports keep more than 20 ps of hold slack at all three
-  corners in pass-13, and why the trim kept each of their cells was not
-  traced.
+  pass-12's database. On pass-13 and pass-15, 69 and 74 resized cells
+  came out more than the guard below the estimate (at most 3.2 ps); the
+  touch-up stands behind them. The trim judges setup, slew and load only
+  on the cell's two nets and its driver's pin, and it estimates nets that
+  the router detours far too light (section 6).
+* The database files of pass-15 and pass-16 differ in bytes from global
+  route on, with equal canonical dumps, DEF and route guides; the part of
+  the file that differs was not traced. The release's proof of its base is
+  the checksum of the canonical dump, not the file.
+* Hold in shift at FF is +0.17 ps in pass-15, the smallest margin of the
+  release.
 * No spare was taken into use: joining a spare flop to its leaf and its
   chain by metal is left to the first metal-only change.
 * The layout picture of eco-5 (``eco-5-layout.png``) is the flow's own
   picture of the trial's final database; it draws no routing and leaves
   the M8 and M9 grid out.
+* The ECO stages (repair, split, balance, trim) each carry their own
+  copy of the closing sequence (legalise, destroy the touched wires,
+  incremental and detailed route, checks, fill); eco_balance.tcl reads
+  the SS libraries and walks the tree with its own procedures beside
+  eco_corners.tcl and cts_finish.tcl; and the touch-up's restriction to
+  HB1xp67 also binds its slew and setup repair. None was changed for
+  release 1.2, since each change reruns every ECO stage.

@@ -55,6 +55,8 @@ Overflow is from the global route.
    bal-2       ECO detailed route  --        --        --        --        0     --         --          51.3     release_1_2.rst
    pass-13     sign-off            +0.021    0.000     +0.001    0         0     8,248      2,393       68.9     release_1_2.rst
    pass-14     sign-off            +0.021    0.000     +0.001    0         0     8,248      2,393       68.9     release_1_2.rst
+   pass-15     sign-off            +0.044    0.000     +0.000    0         0     8,255      2,508       51.6     release_1_2.rst
+   pass-16     sign-off            +0.044    0.000     +0.000    0         0     8,255      2,508       51.6     release_1_2.rst
    ==========  ==================  ========  ========  ========  ========  ====  =========  ==========  =======  ====================
 
 Before the clock tree, slack is read at SS on placement parasitics with
@@ -78,11 +80,14 @@ its repair before it was stopped, and split-2's, bal-1's and bal-2's skew the ow
 clock report's on their extracted databases. eco-5's figures are its
 sign-off run's, on a database whose spare flops had open clock pins.
 
-``signoff.csv`` on the branch ``rel12`` holds pass-13's figures, and on
-main those of pass-11, which pass-12 wrote again unchanged, as the
-sign-off command's ``--record`` option writes them.
+``signoff.csv`` holds the figures of pass-15 (release 1.2), which
+pass-16 wrote again unchanged, as the sign-off command's ``--record``
+option writes them. pass-15's and pass-16's worst hold is +0.17 ps (in
+shift at FF), shown as +0.000.
 
 ``hold_classes_pass5.txt``, ``hold_classes_pass7.txt``,
-``hold_classes_pass10.txt``, ``hold_classes_eco5.txt`` and
-``hold_classes_pass13.txt`` sort those runs' hold cells by the paths they serve and time each class at
-SS, TT and FF (``make hold-classes``).
+``hold_classes_pass10.txt``, ``hold_classes_eco5.txt``,
+``hold_classes_pass13.txt`` and ``hold_classes_pass15.txt`` sort those
+runs' hold cells by the paths they serve and time each class at SS, TT
+and FF (``make hold-classes``). pass-15's table also gives the hold
+trim's reading of each port still over-repaired (its section 6).

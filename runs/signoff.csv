@@ -3,16 +3,16 @@ braeburn_llr,bench_ack_latency_cycles,8
 braeburn_llr,bench_rx_gbps,409.6
 braeburn_llr,bench_tx_gbps,409.6
 braeburn_llr,bench_tx_latency_cycles,5
-braeburn_llr,cell_area_um2,8248.46
+braeburn_llr,cell_area_um2,8255.46
 braeburn_llr,core_area_um2,27608
 braeburn_llr,die_area_um2,29179.6
 braeburn_llr,excepted_endpoints,40
 braeburn_llr,exceptions,12
-braeburn_llr,hold_slack_ns,0.001413
+braeburn_llr,hold_slack_ns,0.000167
 braeburn_llr,max_delays_ns,6.05
 braeburn_llr,period_ns,1.25
-braeburn_llr,power_mw,99.0843
-braeburn_llr,setup_slack_ns,0.020743
+braeburn_llr,power_mw,99.108
+braeburn_llr,setup_slack_ns,0.044125
 braeburn_llr,synth_cells,52931
 braeburn_llr,timed_endpoints,37084
-braeburn_llr,wire_length_um,474045
+braeburn_llr,wire_length_um,474214

@@ -9,78 +9,63 @@ the switch. At full width it moves one flit per 800 MHz cycle each way
 (409.6 Gb/s). It is one flat block, `braeburn_llr`, on ASAP7 with RVT and
 LVT cells only, with four 256x128 and eight 128x64 memory macros.
 
-![Routed layout of run pass-11](runs/pass-11-layout.png)
+![Layout of run pass-15 (release 1.2): memories, cell density and spare groups](runs/pass-15-layout.png)
 
 ## Status
 
-Release 1.1 is commit ab0bdfb, which carries the closure flow of the run
-record `runs/closure.rst`. `make signoff` from a clean clone of it, with
-an empty build folder and an empty home folder, as one command on the
-flow's pinned 7 threads (run pass-12), rebuilt everything from the RTL to
-GDS and the hand-off views in 9,078 s (151 minutes), and the sign-off run
-gave SIGNOFF PASS with 27 checks passed, in modes func and shift at SS,
-TT and FF. The Vt check and the project's own checks passed: the scan
-shift through all 16 chains, the four-state reset simulation and the
-clock report (skew, utilization and hold-repair cells within the
-specification's targets). Its figures equal those of pass-10 (commit
-e44aa61) and pass-11 (commit 3edc8ff, the closure branch's last commit,
-whose flow, constraints, RTL and sign-off set main carries unchanged),
-all 96 but the RTL simulation's time. RTL freeze stands at commit
-82b1502.
+Release 1.2 is commit dfc1328. It adds 27 groups of spare cells for
+metal-only changes, a trim of the hold cells after the routed repair, a
+stage that delays early clock branches on the routed tree, a checksum of
+the final database's canonical dump, and the views check in
+`make signoff`. `make signoff` from two clean clones of it, side by side,
+each with an empty build folder and an empty home folder, as one command
+on the flow's pinned 7 threads (runs pass-15 and pass-16, 11,227 s and
+11,253 s), rebuilt everything from the RTL to GDS and the hand-off views.
+Both sign-off runs gave SIGNOFF PASS with 27 checks passed, in modes func
+and shift at SS, TT and FF, and the same figures, all but the RTL
+simulation's time. The Vt check, the project's own checks (scan shift,
+reset simulation, clock report and spare check) and the views check
+passed in both. Both final databases give the checksum
+`04768b700cefe3b9c8acf861829942d6f2420d956afabd3fcea9f2725157f778`
+(`runs/pass-15.sha256`), which a metal-only change must find on its
+rebuilt base. The run record is `runs/release_1_2.rst`, with the hold
+class table `runs/hold_classes_pass15.txt` and the spare map
+`runs/spare_map_pass13.txt`, which pass-15's equals. RTL freeze stands at
+commit 82b1502.
 
-Release 1.0 (commit c865de0, run pass-9) kept pass-5's flow and missed the
-targets of hold-repair cells, utilization and skew. The closure fixed each
-at its cause: the kit's hold buffers as repair cells, scan chains ordered
-by clock group with lockup latches between groups, the AXI registers
-timed on `clk` in the flow so that each corner has its own latency,
-large clock gates split by location, synthesis that gives one netlist from
-any checkout, no hold repair at global route (whose first route detours
-clock nets that later routes take back), and clock leaves over 60 ps of
-routed slew split after routing.
+Release 1.1 (commit ab0bdfb, runs pass-10 to pass-12, record
+`runs/closure.rst`) stays buildable from its commit. It had no spares,
+3,510 hold cells and 58.6 ps of skew at SS. Release 1.0 (commit c865de0,
+run pass-9) kept pass-5's flow and missed the targets of hold-repair
+cells, utilization and skew; the closure fixed each at its cause.
 
-Release 1.2 (spare cells for metal-only changes, hold cells trimmed to
-their need, a base that rebuilds byte for byte, and the views check in
-`make signoff`) is not released yet. Its work stands on the branch
-`rel12`, whose flow main does not carry. `make signoff` from two clean
-clones of branch commit 58dba15 (runs pass-13 and pass-14, side by side,
-12,987 s and 12,884 s) gave SIGNOFF PASS with 27 checks and the same figures,
-identical final databases and the same checksum of the final database's
-canonical dump (`runs/pass-13.sha256`). The Vt check, scan shift, reset
-simulation, spare check and views check passed, but the own clock
-report failed:
-68.9 ps of skew at SS against 62.5 ps (50.9 ps at FF). The stage that
-delays early clock branches on the routed tree, which took trial bal-1
-from 77.5 ps to 59.3 ps, is on the branch from commit 587be50 and in no
-clean run yet. pass-13 has 27 spare groups (378 RVT cells, 48.0 um2)
-within 28.2 um of every row point, 2,393 hold cells against 3,510, and
-173 of 1,010 input ports over 20 ps of hold slack at all three corners
-against 784 of 1,034 (`runs/hold_classes_pass13.txt`, layout
-`runs/pass-13-layout.png`). The run record is `runs/release_1_2.rst`.
-
-The table below gives the targets and the figures of pass-11, which
-pass-12 repeated.
+The table below gives the targets and the figures of pass-15, which
+pass-16 repeated.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +0.032 ns (func), +4.355 ns (shift) after extraction | pass-11 |
-| Hold at SS, TT and FF | met | +0.024, +0.012, +0.005 ns (func); shift at least +0.005 ns | pass-11 |
-| Port registers around the mean clock arrival | within 62.5 ps | 23.8 ps | pass-11 |
-| Slew | Liberty's 320 ps | met (sign-off's electrical check) | pass-11 |
-| Clock pin slew at TT | at most 60 ps | 49.1 ps | pass-11 |
-| Clock tree skew at SS and FF | at most 62.5 ps | 58.6 ps at SS, 39.2 ps at FF (107.0 and 89.6 ps in release 1.0) | pass-11, `make clock-report` |
-| Hold-repair cells | at most 8,000 | 3,510 (17,594 in release 1.0) | pass-11, `make clock-report` |
-| Utilization, routed | at most 60% | 58.81% (cells and macros over the core; 62.05% in release 1.0) | pass-11, `make clock-report` |
-| Outline (goal) | die at most 29,200 um2 | 29,179.6 um2, core 235.06 x 117.45 um | pass-11 |
-| Cells | about 50,000, at most 100,000 | 52,931 synthesized (49,510 logic), 59,657 routed (macros, repair and hold buffers included, fill and taps not) | pass-11 |
-| SLVT cells, Vt mix | none | none in 25 netlists and databases; final database RVT 79,316 cells (8,026.8 um2), LVT 59,140 (8,916.9 um2), fill, decap and taps included | pass-11, `make signoff-vt` |
-| Scan | at most 800 flops a chain | 16 chains of 509 with 20 lockup latches, shifted through in simulation | pass-11, `make scan-shift` |
-| Reset | no control output unknown after reset | all 10 known, four-state netlist simulation | pass-11, `make reset-xsim` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS clean | pass-11 |
-| Static IR drop | at most 3% per rail | 1.92% (13.4 mV) at 99.2 mW | pass-11 |
-| Throughput, each way | 409.6 Gb/s | 409.6 transmit, 409.6 receive | bench `+test=workload`, pass-11 |
-| Transmit latency | at most 7 cycles | 5 | bench `+test=workload`, pass-11 |
-| Acknowledge latency | at most 11 cycles | 8 | bench `+test=workload`, pass-11 |
-| Bench, coverage, mutants | every run passes, 90% lines and branches | passed (sign-off's bench, coverage and mutants checks) | pass-11 |
+| Main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +0.044 ns (func), +4.355 ns (shift) after extraction | pass-15 |
+| Hold at SS, TT and FF | met | +0.021, +0.010, +0.003 ns (func); +0.002, +0.007, +0.0002 ns (shift) | pass-15 |
+| Port registers around the mean clock arrival | within 62.5 ps | 27.8 ps | pass-15 |
+| Slew | Liberty's 320 ps | met (sign-off's electrical check) | pass-15 |
+| Clock pin slew at TT | at most 60 ps | 33.5 ps | pass-15 |
+| Clock tree skew at SS and FF | at most 62.5 ps | 51.6 ps at SS, 39.4 ps at FF (58.6 and 39.2 ps in release 1.1) | pass-15, `make clock-report` |
+| Hold-repair cells | at most 8,000; fewer than release 1.1's 3,510 | 2,508: 997 HB1xp67, 410 HB2xp67, 432 HB3xp67, 668 HB4xp67, 1 BUFx2 | pass-15, `make clock-report`, `make hold-classes` |
+| Input ports with a hold cell | at most 20 ps of hold slack at the binding corner, or listed | 161 of 1,010 keep more, each listed with the trim's reading (784 of 1,034 in release 1.1) | pass-15, `make hold-classes` |
+| Utilization, routed | at most 60%, spares counted | 58.39%, 58.99% with taps (cells and macros over the core) | pass-15, `make clock-report` |
+| Spare cells | groups of the specified mix, every row point within 30 um | 27 groups, 378 RVT cells, 48.0 um2; worst row point 28.2 um from a group; the same spares as placed | pass-15, `make spare-check` |
+| Repeatable base | two clean builds give one checksum | pass-15 and pass-16 equal, `04768b70...` | pass-15, pass-16 |
+| Outline (goal) | die at most 29,200 um2 | 29,179.6 um2, core 235.06 x 117.45 um | pass-15 |
+| Cells | about 50,000, at most 100,000 | 52,931 synthesized (49,510 logic), 59,055 placed (macros, repair, hold buffers and spares included, fill and taps not) | pass-15 |
+| SLVT cells, Vt mix | none | none in 28 netlists and databases; final database RVT 80,256 cells (7,892.6 um2), LVT 59,829 (9,051.1 um2), fill, decap and taps included | pass-15, `make signoff-vt` |
+| Scan | at most 800 flops a chain | 16 chains of 509 with 20 lockup latches, shifted through in simulation; 54 spare flops on no chain | pass-15, `make scan-shift` |
+| Reset | no control output unknown after reset | all 10 known, four-state netlist simulation | pass-15, `make reset-xsim` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS clean | pass-15 |
+| Static IR drop | at most 3% per rail | 1.92% (13.4 mV) at 99.1 mW | pass-15 |
+| Throughput, each way | 409.6 Gb/s | 409.6 transmit, 409.6 receive | bench `+test=workload`, pass-15 |
+| Transmit latency | at most 7 cycles | 5 | bench `+test=workload`, pass-15 |
+| Acknowledge latency | at most 11 cycles | 8 | bench `+test=workload`, pass-15 |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | passed (sign-off's bench, coverage and mutants checks) | pass-15 |
 
 ## Building
 
@@ -118,39 +103,46 @@ notes with the hand-off views and the design review table are in
 
 ## Open items
 
-- Release 1.2 is not released: its clean runs pass-13 and pass-14 miss
-  the clock skew target at SS (68.9 ps against 62.5 ps). Three fixes were
-  tried: the release 1.1 flow on the spare placement gave 87.1 ps (trial
-  eco-5), no split copy on a clock gate 77.5 ps (split-2, in pass-13 as
-  68.9 ps), and early branches delayed on the routed tree 59.3 ps
-  (bal-1) and 51.3 ps on pass-13's own split database (bal-2), on the
-  branch from commit 587be50 and in no clean run yet.
-- Input ports stay over-repaired by about one hold-buffer step: in
-  pass-10, 784 of 1,034 input ports keep more than 20 ps of hold slack at
-  all three corners, with 1,045 cells, against a worst need of 38.6 ps at
-  FF (`runs/hold_classes_pass10.txt`). The cells are placed after the
-  tree on placement parasitics against the flow's own reference register.
-  On the branch `rel12` the tree stage gives input ports no margin and a
-  trim stage removes or sizes down hold cells after the routed repair:
-  173 of 1,010 ports over 20 ps in pass-13.
+- The input-port target of the specification's hold section is not met:
+  161 of 1,010 input ports with a hold cell keep more than 20 ps of hold
+  slack at all three corners in pass-15 (784 of 1,034 in release 1.1).
+  Each is listed in section 6 of `runs/hold_classes_pass15.txt` with the
+  trim's action and estimate: the trim refused every smaller step on its
+  estimates, and the routed slack came out 4.3 to 105.3 ps above them.
+  The trim estimates the cell's two nets from placement, so nets that the
+  router detours read far too light (a flit input routed to 24 fF across
+  a 23 um span). Which of the trim's tests refused each step is not
+  recorded.
+- The trim's wire factor (0.6) and guard (1 ps) were fitted on one
+  database. In pass-15, 74 of 1,558 resized cells that stand alone on
+  their paths came out more than the guard below the trim's estimate, at
+  most 3.2 ps; the touch-up after the trim (2 ps margin) is what covers
+  them, and it found nothing to repair. Hold in shift at FF is +0.17 ps,
+  the release's smallest margin.
+- The database files of two builds of one commit differ in a few hundred
+  bytes from global route on, while their canonical dumps, DEF and route
+  guides are equal (pass-15 and pass-16; pass-13 and pass-14 had been
+  identical). The part of the file that differs was not traced; the
+  release's proof of its base is the checksum of the canonical dump.
+- No spare has been taken into use yet; the first metal-only change will
+  be the first to join a spare flop to its clock leaf and scan chain.
+- The ECO stages (repair, split, balance and trim) each carry their own
+  copy of the closing sequence (legalise, destroy the touched wires,
+  incremental and detailed route, checks, fill), the balance stage reads
+  the SS libraries and walks the tree with its own procedures, and the
+  touch-up's restriction to HB1xp67 also binds its slew and setup
+  repair. Each change reruns every ECO stage, so none was made for
+  release 1.2.
 - The global router gives the clock layers only to clock nets that drive
   no register, so leaf nets route on M2 to M7 like signals. Leaves that
-  come out slow are split after routing (13 nets in pass-10 and
-  pass-11); the first global route's detours are not prevented, only kept
-  out of hold repair.
-- Repeatability holds in the figures but not fully in the bytes: pass-12's
-  netlist and all sign-off figures equal pass-11's, but its databases
-  from the split session on differ from pass-11's in byte order (same
-  sizes), where pass-10's and pass-11's were identical. The cause is
-  found: the split session destroyed wires in the order of object
-  handles, whose addresses change from session to session. The branch
-  `rel12` orders them by net name, and there pass-13's and pass-14's
-  final databases are identical.
+  come out slow are split after routing; the first global route's detours
+  are not prevented, only kept out of hold repair.
 - The scan order is by clock group, not refined by clock leaf after the
   tree.
 - DRT-1231 (a pin without an access point in the repair session's
   routing) was not traced to its cause. The retry stays as a guard that
-  reports each use; pass-10 and pass-11 did not use it.
+  reports each use; pass-10, pass-11 and pass-13 to pass-16 did not
+  use it.
 - The plan's double-width clock nets break the kit's width tables, so
   clock nets have double spacing only (design review, finding 19).
 - The RTL's assertions use the synchronized reset in `disable iff`, so they
@@ -161,6 +153,4 @@ notes with the hand-off views and the design review table are in
 - The repair stage's sessions read both SIMPLE_RVT_FF files of the kit,
   which carry one library name; OpenSTA keeps the first read. The views
   stage reads one file per family.
-- The views check (`make views-check`) is not part of `make signoff` on
-  main (it is on the branch `rel12`), and the abstract was not tried by a
-  chip-level router.
+- The abstract was not tried by a chip-level router.
