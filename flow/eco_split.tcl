@@ -52,6 +52,20 @@ foreach net [$block getNets] {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
         continue
     }
+
+    # The copy hangs on the driver's input net, so that net's driver must
+    # be a tree buffer. Fed from an ICGx1's output, a copy of a BUFx12
+    # took the gate's slew to 112 ps and its whole branch 25 ps later at
+    # SS (trial eco-5), more than the split gained.
+    set feed_driver ""
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set feed_driver [$iterm getInst]
+        }
+    }
+    if {$feed_driver eq "" || ![string match BUF* [[$feed_driver getMaster] getName]]} {
+        continue
+    }
     set worst 0.0
     foreach iterm $sinks {
         set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -128,7 +142,12 @@ foreach inst $locked {
 }
 check_placement
 
-foreach net [lsort -unique $touched] {
+# Nets go by name: a list of object handles sorts by address, which
+# changes from session to session, and the order in which wires are
+# destroyed decides where the router's new wires land in the database
+# (pass-11 and pass-12 differed in byte order from this session on).
+foreach name [lsort -unique [lmap net $touched {$net getName}]] {
+    set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

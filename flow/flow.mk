@@ -63,7 +63,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: flow-platform synth floorplan place cts grt route eco final gds views final-picture grt-picture place-report place-congestion flow-checks flow-selftest vt-selftest flow-ci flow-clean FORCE
+.PHONY: flow-platform synth floorplan place cts grt route eco trim final gds views final-picture layout-picture grt-picture place-report place-congestion flow-checks flow-selftest vt-selftest flow-ci flow-clean FORCE
 FORCE:
 
 # ------------------------------------------------------------ platform --
@@ -118,7 +118,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # ----------------------------------------------------------- placement --
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/gate_split.tcl \
-               $(FLOW_DIR)/static_nets.tcl \
+               $(FLOW_DIR)/static_nets.tcl $(FLOW_DIR)/spares.tcl \
                $(FLOW_DIR)/place_connect.tcl
 
 $(FLOW_STAMPS)/place.hash: $(FLOW_RESULTS)/2_floorplan.odb FORCE
@@ -184,18 +184,25 @@ route: $(FLOW_RESULTS)/5_3_fillcell.odb
 # Slew, load and hold repair on the routed database's extracted parasitics
 # at SS and FF, then routing of the touched nets only (eco.tcl). Each
 # extraction runs in a session of its own (eco_extract.tcl), which also
-# lists the worst paths before and after. The result is 5_route.odb.
-ECO_INPUTS  = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_split.tcl $(FLOW_DIR)/eco_extract.tcl \
+# lists the worst paths before and after. The result is 5_4_eco.odb.
+ECO_INPUTS  = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_split.tcl $(FLOW_DIR)/eco_balance.tcl \
+              $(FLOW_DIR)/eco_extract.tcl \
               $(FLOW_DIR)/eco_corners.tcl $(FLOW_IMPL_SDC) $(FLOW_SDC)
 ECO_HOLD_MARGIN := 5
 # A clock net whose sinks see more than this slew at SS is split first
 # (eco_split.tcl); sign-off allows 60 ps at TT.
 ECO_SPLIT_SLEW_PS := 60
+# Clock nets whose sinks all end more than the skew target less the guard
+# before the latest sink at SS get one buffer ahead (eco_balance.tcl).
+ECO_BALANCE_SKEW_PS  := 62.5
+ECO_BALANCE_GUARD_PS := 5
+ECO_BALANCE_CELL     := BUFx4_ASAP7_75t_L
 ECO_SLEW_MARGIN := 20
 ECO_CAP_MARGIN  := 10
 ECO_FILL_CELLS  := $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                    $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 ECO_ENV = ECO_PLATFORM=$(FLOW_PLATFORM) ECO_SDC=$(FLOW_IMPL_SDC) ECO_REPORTS=$(FLOW_REPORTS) ECO_SPLIT_SLEW_PS=$(ECO_SPLIT_SLEW_PS) \
+          ECO_BALANCE_SKEW_PS=$(ECO_BALANCE_SKEW_PS) ECO_BALANCE_GUARD_PS=$(ECO_BALANCE_GUARD_PS) ECO_BALANCE_CELL=$(ECO_BALANCE_CELL) \
           ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
           ECO_FILL_CELLS='$(ECO_FILL_CELLS)'
 # Pins that a try of the ECO route found without an access point (DRT-1231).
@@ -203,9 +210,10 @@ ECO_BLOCKED  = $(FLOW_RESULTS)/5_4_eco_blocked_pins.txt
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 $(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
-	$(call flow_stamp,$(ECO_INPUTS),$(ECO_HOLD_MARGIN) $(ECO_SPLIT_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_FILL_CELLS) $(FLOW_THREADS))
+	$(call flow_stamp,$(ECO_INPUTS),$(ECO_HOLD_MARGIN) $(ECO_SPLIT_SLEW_PS) $(ECO_BALANCE_SKEW_PS) $(ECO_BALANCE_GUARD_PS) $(ECO_BALANCE_CELL) \
+	  $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_FILL_CELLS) $(FLOW_THREADS))
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash
 	rm -f $@
 	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_in.spef \
 	ECO_REPORT=$(FLOW_REPORTS)/5_4_eco_before.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_eco_extract.log 2>&1 \
@@ -217,9 +225,16 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash
 	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_split.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_split.spef \
 	$(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_split_extract.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/5_4_split_extract.log; exit 1; }
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_split.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_split.spef \
+	ECO_OUT=$(FLOW_RESULTS)/5_4_balance.odb $(ECO_OPENROAD) $(FLOW_DIR)/eco_balance.tcl > $(FLOW_LOGS)/5_4_balance.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_balance.log; exit 1; }
+	grep 'FLW-102[678]' $(FLOW_LOGS)/5_4_balance.log
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_balance.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_balance.spef \
+	$(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_balance_extract.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_balance_extract.log; exit 1; }
 	rm -f $(ECO_BLOCKED)
 	cd $(FLOW_BUILD) && for try in 1 2 3 4; do \
-	  $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_split.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_split.spef \
+	  $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_balance.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_balance.spef \
 	  ECO_BLOCKED_PINS=$(ECO_BLOCKED) ECO_OUT=$(FLOW_RESULTS)/5_4_eco.odb \
 	  $(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 && break; \
 	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/5_4_eco.log); \
@@ -232,12 +247,45 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash
 	done
 	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_eco.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_out.spef \
 	ECO_REPORT=$(FLOW_REPORTS)/5_4_eco_after.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_eco_check.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/5_4_eco_check.log; exit 1; }
-	$(PROJECT_DIR)/scripts/slvt_check $(FLOW_RESULTS)/5_4_eco.odb > $(FLOW_REPORTS)/5_vt_mix.txt \
-	    || { cat $(FLOW_REPORTS)/5_vt_mix.txt; exit 1; }
-	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+	    || { tail -20 $(FLOW_LOGS)/5_4_eco_check.log; rm -f $@; exit 1; }
 
-eco: $(FLOW_RESULTS)/5_route.odb
+# ------------------------------------------------------------ hold trim --
+# Hold cells are removed or sized down where every corner keeps the hold
+# margin (hold_trim.tcl), since repair adds delay in steps of a whole
+# HB4xp67. Only the nets of changed cells are routed again. The trim
+# judges on placement estimates of the nets it changes, and after routing
+# one flit input of trial eco-5 read -1.0 ps at FF where the trim had
+# estimated 8.7 ps (sign-off: -0.6 ps). A touch-up on the extracted trim
+# then repairs any endpoint under 2 ps with HB1xp67 alone (eco.tcl).
+TOUCH_HOLD_MARGIN := 2
+TOUCH_HOLD_CELL   := HB1xp67_ASAP7_75t_R
+TRIM_INPUTS = $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_DIR)/hold_trim.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl \
+              $(FLOW_DIR)/eco_corners.tcl $(FLOW_IMPL_SDC) $(FLOW_SDC)
+
+$(FLOW_STAMPS)/trim.hash: $(FLOW_RESULTS)/5_4_eco.odb FORCE
+	$(call flow_stamp,$(TRIM_INPUTS),$(ECO_HOLD_MARGIN) $(TOUCH_HOLD_MARGIN) $(TOUCH_HOLD_CELL) $(ECO_FILL_CELLS) $(FLOW_THREADS))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/trim.hash
+	rm -f $@
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_eco.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_out.spef \
+	ECO_OUT=$(FLOW_RESULTS)/5_4_trim.odb $(ECO_OPENROAD) $(FLOW_DIR)/hold_trim.tcl > $(FLOW_LOGS)/5_4_trim.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_trim.log; exit 1; }
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_trim.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_trim.spef \
+	ECO_REPORT=$(FLOW_REPORTS)/5_4_trim_after.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_trim_check.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_trim_check.log; exit 1; }
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_HOLD_MARGIN=$(TOUCH_HOLD_MARGIN) ECO_HOLD_CELL=$(TOUCH_HOLD_CELL) \
+	ECO_ODB=$(FLOW_RESULTS)/5_4_trim.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_trim.spef ECO_OUT=$(FLOW_RESULTS)/5_4_touch.odb \
+	$(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_LOGS)/5_4_touch.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_touch.log; exit 1; }
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_touch.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_touch.spef \
+	ECO_REPORT=$(FLOW_REPORTS)/5_4_touch_after.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_touch_check.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_touch_check.log; exit 1; }
+	$(PROJECT_DIR)/scripts/slvt_check $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_trim.odb $(FLOW_RESULTS)/5_4_touch.odb \
+	    > $(FLOW_REPORTS)/5_vt_mix.txt || { cat $(FLOW_REPORTS)/5_vt_mix.txt; exit 1; }
+	cp $(FLOW_RESULTS)/5_4_touch.odb $@
+
+eco: $(FLOW_RESULTS)/5_4_eco.odb
+trim: $(FLOW_RESULTS)/5_route.odb
 
 # ------------------------------------------------------- final database --
 $(FLOW_STAMPS)/final.hash: $(FLOW_RESULTS)/5_route.odb FORCE
@@ -261,9 +309,23 @@ $(FLOW_BUILD)/final.png: $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/gds_picture.py
 
 final-picture: $(FLOW_BUILD)/final.png
 
+# Macros, rows, cell density and spare groups, without the M8 and M9 grid.
+$(FLOW_REPORTS)/layout_outlines.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/layout_export.tcl
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	LAYOUT_ODB=$< LAYOUT_OUT=$@ openroad -no_init -no_splash -exit $(FLOW_DIR)/layout_export.tcl \
+	    > $(FLOW_LOGS)/layout_export.log 2>&1 || { tail -20 $(FLOW_LOGS)/layout_export.log; rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/layout.png: $(FLOW_REPORTS)/layout_outlines.txt $(FLOW_DIR)/layout_picture.py $(FLOW_DIR)/place_picture.py
+	$(PYTHON_EXE) $(FLOW_DIR)/layout_picture.py $< $@
+
+layout-picture: $(FLOW_BUILD)/layout.png
+
 # ---------------------------------------------------------- hand-off views --
-# Each corner's session extracts that corner's parasitics and writes its
-# timing model, and the TT session also the abstract (views.tcl). Each
+# The views stage first writes the checksum of the final database's
+# canonical dump (6_final.sha256), which a metal-only change must match
+# on its rebuilt base (specification, section 9.5). Each corner's
+# session extracts that corner's parasitics and writes its timing model,
+# and the TT session also the abstract (views.tcl). Each
 # mode's constraints are written so that they read without sign-off's SDC
 # procedures, in a session with all three corners (views_sdc.tcl). The
 # GDS goes out as built, so its note is the checksum list beside it.
@@ -277,8 +339,9 @@ VIEW_OPENROAD = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
 VIEW_INPUTS = $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_sdc.tcl $(FLOW_DIR)/views_libs.tcl \
               $(addprefix $(PROJECT_DIR)/,$(VIEW_SDC_func) $(VIEW_SDC_shift))
 
-$(FLOW_VIEWS)/braeburn_llr.lef: $(VIEW_INPUTS)
+$(FLOW_VIEWS)/braeburn_llr.lef: $(VIEW_INPUTS) $(PROJECT_DIR)/scripts/db_checksum $(PROJECT_DIR)/scripts/db_checksum.py
 	@mkdir -p $(FLOW_VIEWS) $(FLOW_LOGS)
+	$(PROJECT_DIR)/scripts/db_checksum $(FLOW_RESULTS)/6_final.odb --out $(FLOW_VIEWS)
 	for corner in SS TT FF; do \
 	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(FLOW_SDC) $(VIEW_OPENROAD) $(FLOW_DIR)/views.tcl \
 	    > $(FLOW_LOGS)/7_views_$$corner.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_views_$$corner.log; exit 1; }; \
@@ -326,6 +389,7 @@ FLOW_SIGNOFF ?= $(PROJECT_DIR)/signoff/braeburn_llr.toml
 
 flow-checks: $(FLOW_RESULTS)/3_place.odb
 	$(PROJECT_DIR)/scripts/floorplan_check $< $(FLOW_DIR)/config.mk
+	$(PROJECT_DIR)/scripts/spare_check $< --out $(FLOW_BUILD)/checks/spare_check
 	cd $(FLOW_BUILD) && FLOW_ODB=$< FLOW_SDC=$(FLOW_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	openroad -no_init -no_splash -threads 4 -exit $(FLOW_DIR)/gates.tcl > $(FLOW_REPORTS)/gates.log 2>&1 \
 	    || { grep 'gates:' $(FLOW_REPORTS)/gates.log | cut -c1-600; exit 1; }
@@ -356,6 +420,8 @@ flow-selftest: $(FLOW_RESULTS)/3_place.odb
 	openroad -no_init -no_splash -threads 4 -exit $(FLOW_DIR)/gates.tcl > $(FLOW_BUILD)/cases/gates_bad.out 2>&1
 	grep -q 'register inputs untimed' $(FLOW_BUILD)/cases/gates_bad.out
 	grep -q 'has no supply net' $(FLOW_BUILD)/cases/gates_bad.out
+	$(MAKE) --no-print-directory spare-selftest CHECKS_ODB=$< CHECKS_PLACED=$< CHECKS_OUT=$(FLOW_BUILD)
+	$(MAKE) --no-print-directory db-checksum-selftest DB_CHECKSUM_ODB=$< CHECKS_OUT=$(FLOW_BUILD)
 	@echo "flow-selftest: every bad case failed as it must"
 
 # The Vt check must fail on a netlist and on the final database with one
