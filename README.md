@@ -30,7 +30,12 @@ passed in both. Both final databases give the checksum
 (`runs/pass-15.sha256`), which a metal-only change must find on its
 rebuilt base. The run record is `runs/release_1_2.rst`, with the hold
 class table `runs/hold_classes_pass15.txt` and the spare map
-`runs/spare_map_pass13.txt`, which pass-15's equals. RTL freeze stands at
+`runs/spare_map_pass13.txt`, which pass-15's equals. main carries
+release 1.2's flow, constraints, RTL and sign-off set unchanged: its
+commits after dfc1328 change only the README, the run records, the
+integration notes, and the hold class table's script and its two make
+targets (`make hold-classes`, `make hold-classes-selftest`), which
+`make signoff` does not run. RTL freeze stands at
 commit 82b1502.
 
 Release 1.1 (commit ab0bdfb, runs pass-10 to pass-12, record
