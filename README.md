@@ -33,9 +33,9 @@ class table `runs/hold_classes_pass15.txt` and the spare map
 `runs/spare_map_pass13.txt`, which pass-15's equals. main carries
 release 1.2's flow, constraints, RTL and sign-off set unchanged: its
 commits after dfc1328 change only the README, the run records, the
-integration notes, and the hold class table's script and its two make
-targets (`make hold-classes`, `make hold-classes-selftest`), which
-`make signoff` does not run. RTL freeze stands at
+integration notes, `.gitignore`, and the hold class table's script and
+its two make targets (`make hold-classes`, `make hold-classes-selftest`),
+which `make signoff` does not run. RTL freeze stands at
 commit 82b1502.
 
 Release 1.1 (commit ab0bdfb, runs pass-10 to pass-12, record
@@ -80,7 +80,7 @@ Icarus Verilog, KLayout, the ASAP7 kit under `$PDK_ROOT` and the
 OpenROAD flow platform under `$FLOW_HOME`. `make model` also needs the
 Debian package rumur. `build/` may be a link to a cache folder.
 
-`make ci` took 585 s on a clean clone of commit ccd881b with an empty
+`make ci` took 440 s on a clean clone of commit fbbb429 with an empty
 home folder (2 steps passed), its two steps running side by side.
 
 | Command | Does |
