@@ -32,6 +32,9 @@ routed databases of trials before the release runs.
 * pass-15 and pass-16: the same from two clean clones of commit dfc1328,
   which adds the balance stage of bal-1 and bal-2 (section 6). pass-15 is
   release 1.2.
+* eqv-1: after the release, the five ECO sessions of the branch
+  ``eco-common`` (one shared closing procedure file) rerun on pass-15's
+  inputs (section 8).
 
 2. Spare cells
 ==============
@@ -348,8 +351,37 @@ in pass-15 they found nothing to repair.
   the M8 and M9 grid out.
 * The ECO stages (repair, split, balance, trim) each carry their own
   copy of the closing sequence (legalise, destroy the touched wires,
-  incremental and detailed route, checks, fill); eco_balance.tcl reads
-  the SS libraries and walks the tree with its own procedures beside
-  eco_corners.tcl and cts_finish.tcl; and the touch-up's restriction to
-  HB1xp67 also binds its slew and setup repair. None was changed for
-  release 1.2, since each change reruns every ECO stage.
+  incremental and detailed route, checks, fill) in release 1.2; the
+  branch ``eco-common`` shares it and gave pass-15's databases again
+  (eqv-1, section 8), but has had no clean ``make signoff``.
+  eco_balance.tcl reads the SS libraries and walks the tree with its
+  own procedures beside eco_corners.tcl and cts_finish.tcl, and the
+  touch-up's restriction to HB1xp67 also binds its slew and setup
+  repair. Neither was changed, since each change reruns every ECO stage.
+
+8. After the release: eqv-1
+===========================
+
+The branch ``eco-common`` (commit b674d39) moves the closing sequence
+that the repair, split, balance and trim sessions each carried
+(legalise what changed, destroy the touched wires in a fixed order,
+incremental and detailed route, stop on violations, unrouted nets and
+antennas, fill, write) into one procedure file, ``flow/eco_common.tcl``.
+eqv-1 ran each of the five sessions of that branch (split, balance,
+repair, trim and touch-up) from pass-15's own input database and
+parasitics, two at a time on 7 threads each, and compared its output
+with pass-15's. All five databases came out identical byte for byte
+with pass-15's (md5), and the trim's report too, so on these inputs the
+branch changes no result::
+
+   session    database            md5, pass-15 and eqv-1
+   split      5_4_split.odb       1c69451de6c423b0d2e4ac9aa3e6eacd
+   balance    5_4_balance.odb     20c4b7d2328dd918c929db12ca76bf31
+   repair     5_4_eco.odb         dc49faff8ae93ac71d16723ecc91b1b6
+   trim       5_4_trim.odb        b647a6bbf68acda321b08a432838899b
+   touch-up   5_4_touch.odb       265c77ac2603120bd39842a60935a938
+
+Each session took about as long as in pass-15 (21 to 22 minutes, the
+touch-up 14). The run does not replace a clean
+``make signoff`` of the branch, which has not been made, so main keeps
+release 1.2's scripts.

@@ -57,6 +57,7 @@ Overflow is from the global route.
    pass-14     sign-off            +0.021    0.000     +0.001    0         0     8,248      2,393       68.9     release_1_2.rst
    pass-15     sign-off            +0.044    0.000     +0.000    0         0     8,255      2,508       51.6     release_1_2.rst
    pass-16     sign-off            +0.044    0.000     +0.000    0         0     8,255      2,508       51.6     release_1_2.rst
+   eqv-1       ECO stages          --        --        --        --        0     --         2,508       --       release_1_2.rst
    ==========  ==================  ========  ========  ========  ========  ====  =========  ==========  =======  ====================
 
 Before the clock tree, slack is read at SS on placement parasitics with
@@ -73,6 +74,10 @@ pass-11's, and their
 slack is that of their own sessions with the committed SDC. DRC is the router's count for route-1 and eco-2
 and sign-off's count of judged markers from pass-1 on. Cell area leaves
 out fill, taps and macros.
+
+eqv-1 reran the five ECO sessions of the branch ``eco-common`` on
+pass-15's inputs; its databases equal pass-15's byte for byte, so its
+figures are pass-15's.
 
 grt-1's and grt-2's slack is the flow's after the global-route repair,
 trim-3's the flow's own on its extraction, touch-1's hold cells those of

@@ -133,11 +133,13 @@ notes with the hand-off views and the design review table are in
   be the first to join a spare flop to its clock leaf and scan chain.
 - The ECO stages (repair, split, balance and trim) each carry their own
   copy of the closing sequence (legalise, destroy the touched wires,
-  incremental and detailed route, checks, fill), the balance stage reads
-  the SS libraries and walks the tree with its own procedures, and the
-  touch-up's restriction to HB1xp67 also binds its slew and setup
-  repair. Each change reruns every ECO stage, so none was made for
-  release 1.2.
+  incremental and detailed route, checks, fill). The branch `eco-common`
+  moves it into one procedure file; run eqv-1 reran its five ECO
+  sessions on pass-15's inputs and got pass-15's databases byte for
+  byte, but the branch has had no clean `make signoff`, so main keeps
+  release 1.2's scripts. The balance stage reads the SS libraries and
+  walks the tree with its own procedures, and the touch-up's restriction
+  to HB1xp67 also binds its slew and setup repair; neither was changed.
 - The global router gives the clock layers only to clock nets that drive
   no register, so leaf nets route on M2 to M7 like signals. Leaves that
   come out slow are split after routing; the first global route's detours
