@@ -382,6 +382,5 @@ branch changes no result::
    touch-up   5_4_touch.odb       265c77ac2603120bd39842a60935a938
 
 Each session took about as long as in pass-15 (21 to 22 minutes, the
-touch-up 14). The run does not replace a clean
-``make signoff`` of the branch, which has not been made, so main keeps
-release 1.2's scripts.
+touch-up 12). The run does not replace a clean ``make signoff`` of the
+branch, which has not been made, so main keeps release 1.2's scripts.
