@@ -232,8 +232,9 @@ database; the final database holds the same spares, master for master.
 ``make views`` writes the hand-off views to ``build/flow/views``, and
 ``make signoff-vt`` adds the threshold mix. Each file says what wrote it,
 and ``braeburn_llr_views.md5`` lists their checksums. ``make signoff``
-ends with ``make views-check``, which in pass-15 read every view back
-once against its sign-off parasitics, as listed below.
+ends with ``make views-check``, which in pass-15 read the LEF, the
+timing models, the netlist and the SDC back once, on sign-off's
+parasitics; the table says how each file was checked.
 
 .. table:: Hand-off views
 

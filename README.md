@@ -115,8 +115,8 @@ notes with the hand-off views and the design review table are in
   trim's action and estimate: the trim refused every smaller step on its
   estimates, and the routed slack came out 4.3 to 105.3 ps above them.
   The trim estimates the cell's two nets from placement, so nets that the
-  router detours read far too light (a flit input routed to 24 fF across
-  a 23 um span). Which of the trim's tests refused each step is not
+  router detours read far too light (on pass-13's database, a flit
+  input routed to 24 fF of wire across a 23 um span). Which of the trim's tests refused each step is not
   recorded.
 - The trim's wire factor (0.6) and guard (1 ps) were fitted on one
   database. In pass-15, 74 of 1,558 resized cells that stand alone on
