@@ -101,7 +101,7 @@ module braeburn_llr
   // link control
   logic [1:0]              link_state;
   logic                    link_clear;
-  logic [LANES-1:0]        rx_ok;
+  logic [LANES-1:0]        rx_ok_now;
   logic [LANES-1:0]        far_rx_ok;
   logic [LANES-1:0]        tx_lane_mask;
   logic                    ctl_request;
@@ -146,11 +146,13 @@ module braeburn_llr
   // received flit information
   logic                    rx_info_valid;
   logic [1:0]              rx_info_kind;
+  logic                    rx_info_init;
   logic [SEQ_BITS-1:0]     rx_info_ack;
   logic [CREDIT_BITS-1:0]  rx_info_credit;
   logic [31:0]             rx_info_ctl;
   logic [SEQ_BITS-1:0]     my_ack;
   logic                    nak_request;
+  logic                    nak_waiting;
 
   // receive buffer
   logic                    rx_wr_valid;
@@ -205,10 +207,12 @@ module braeburn_llr
     .ctl_sent             (ctl_sent),
     .tx_lane_mask         (tx_lane_mask),
     .nak_request          (nak_request),
+    .nak_waiting          (nak_waiting),
     .my_ack               (my_ack),
     .freed_units          (freed_units),
     .rx_info_valid        (rx_info_valid),
     .rx_info_kind         (rx_info_kind),
+    .rx_info_init         (rx_info_init),
     .rx_info_ack          (rx_info_ack),
     .rx_info_credit       (rx_info_credit),
     .rewind_request       (rewind_request),
@@ -265,7 +269,7 @@ module braeburn_llr
     .pcs_rx_data  (pcs_rx_data),
     .pcs_rx_valid (pcs_rx_valid),
     .pcs_rx_start (pcs_rx_start),
-    .rx_ok        (rx_ok),
+    .rx_ok        (rx_ok_now),
     .flit_valid   (rx_flit_valid),
     .flit         (rx_flit),
     .flit_lanes   (rx_flit_lanes),
@@ -284,11 +288,13 @@ module braeburn_llr
     .width_change      (rx_width_change),
     .rx_info_valid     (rx_info_valid),
     .rx_info_kind      (rx_info_kind),
+    .rx_info_init      (rx_info_init),
     .rx_info_ack       (rx_info_ack),
     .rx_info_credit    (rx_info_credit),
     .rx_info_ctl       (rx_info_ctl),
     .my_ack            (my_ack),
     .nak_request       (nak_request),
+    .nak_waiting       (nak_waiting),
     .wr_valid          (rx_wr_valid),
     .wr_flit           (rx_wr_flit),
     .buffer_full       (buffer_full),
@@ -327,7 +333,7 @@ module braeburn_llr
     .buffer_empty       (buffer_empty),
     .link_state         (link_state),
     .link_clear         (link_clear),
-    .rx_ok              (rx_ok),
+    .rx_ok_now          (rx_ok_now),
     .ctl_request        (ctl_request),
     .ctl_fields         (ctl_fields),
     .ctl_lanes          (ctl_lanes),

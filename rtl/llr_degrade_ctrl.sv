@@ -18,7 +18,7 @@ module llr_degrade_ctrl
 
   output logic [1:0]       link_state,
   output logic             link_clear,
-  output logic [LANES-1:0] rx_ok,
+  output logic [LANES-1:0] rx_ok_now,
 
   output logic             ctl_request,
   output logic [31:0]      ctl_fields,
@@ -102,6 +102,7 @@ module llr_degrade_ctrl
   assign got_report  = got_control && rx_info_ctl[CTL_REPORT_BIT];
 
   // -------------------------------------------------------- lane health --
+  logic [LANES-1:0] rx_ok;
   logic [LANES-1:0] rx_ok_next;
   logic [LANES-1:0] far_echo;
   logic [LANES-1:0] usable;
@@ -115,6 +116,7 @@ module llr_degrade_ctrl
 
   assign rx_ok_next    = pcs_lane_ok & ~cfg_lane_disable;
   assign rx_ok_changed = (rx_ok_next != rx_ok);
+  assign rx_ok_now     = rx_ok_next;
 
   always_ff @(posedge clk) begin
     rx_ok <= rx_ok_next;
@@ -171,9 +173,11 @@ module llr_degrade_ctrl
   assign silence_expired = (silence == 12'(LINK_DOWN_CYCLES - 1)) && !rx_info_valid;
 
   // The far end is ready once it sent seen = 1, or any non-init flit after
-  // its first init flit. Both flags include the flit of this cycle.
+  // its first init flit. An init flit with seen = 0 withdraws both, since
+  // the far end has restarted again. Both flags include the flit of this
+  // cycle.
   assign init_heard_now = init_heard || got_init;
-  assign far_ready_now  = far_ready
+  assign far_ready_now  = (far_ready && !got_restart)
                        || (got_init && rx_info_ctl[CTL_SEEN_BIT])
                        || (rx_info_valid && !got_init && init_heard);
 

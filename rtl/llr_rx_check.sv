@@ -18,12 +18,14 @@ module llr_rx_check
 
   output logic                   rx_info_valid,
   output logic [1:0]             rx_info_kind,
+  output logic                   rx_info_init,
   output logic [SEQ_BITS-1:0]    rx_info_ack,
   output logic [CREDIT_BITS-1:0] rx_info_credit,
   output logic [31:0]            rx_info_ctl,
 
   output logic [SEQ_BITS-1:0]    my_ack,
   output logic                   nak_request,
+  input  logic                   nak_waiting,
 
   output logic                   wr_valid,
   output logic [FLIT_BITS-1:0]   wr_flit,
@@ -129,14 +131,17 @@ module llr_rx_check
   // A malformed flit and a complete width-8 flit can come out of one lane
   // cycle. The malformed one is older, so its NAK and its error count are
   // taken first.
+  // An accept allows the next NAK only once the last one has been sent.
   logic nak_allowed;
   logic malformed_nak;
   logic allowed_after;
   logic flit_nak;
+  logic accept_counts;
 
   assign malformed_nak = check_malformed && link_up && nak_allowed;
   assign allowed_after = (nak_allowed && !malformed_nak) || check_width_change;
   assign flit_nak      = (damaged || gap) && link_up && allowed_after;
+  assign accept_counts = accept && !nak_request && !nak_waiting;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -144,7 +149,7 @@ module llr_rx_check
       nak_request <= 1'b0;
     end
     else begin
-      nak_allowed <= link_clear || accept || (allowed_after && !flit_nak);
+      nak_allowed <= link_clear || accept_counts || (allowed_after && !flit_nak);
       nak_request <= malformed_nak || flit_nak;
     end
   end
@@ -180,6 +185,7 @@ module llr_rx_check
   // -------------------------------------------------------- flit fields --
   always_ff @(posedge clk) begin
     rx_info_kind   <= kind;
+    rx_info_init   <= (kind == KIND_CONTROL) && check_flit[PAYLOAD_LSB + CTL_INIT_BIT];
     rx_info_ack    <= check_flit[ACK_LSB +: SEQ_BITS];
     rx_info_credit <= check_flit[CREDIT_LSB +: CREDIT_BITS];
     rx_info_ctl    <= check_flit[PAYLOAD_LSB +: 32];

@@ -22,11 +22,13 @@ module llr_tx_framer
   input  logic [LANES-1:0]        tx_lane_mask,
 
   input  logic                    nak_request,
+  output logic                    nak_waiting,
   input  logic [SEQ_BITS-1:0]     my_ack,
   input  logic [CREDIT_BITS-1:0]  freed_units,
 
   input  logic                    rx_info_valid,
   input  logic [1:0]              rx_info_kind,
+  input  logic                    rx_info_init,
   input  logic [SEQ_BITS-1:0]     rx_info_ack,
   input  logic [CREDIT_BITS-1:0]  rx_info_credit,
 
@@ -85,7 +87,8 @@ module llr_tx_framer
   logic                nak_received;
   logic                rewind_cause;
 
-  assign far_update   = rx_info_valid && !link_init;
+  // Init flits carry no ack or credit of the far end's.
+  assign far_update   = rx_info_valid && !rx_info_init && !link_init;
   assign ack_step     = rx_info_ack + 1'b1 - oldest;
   assign ack_taken    = far_update && ack_step <= in_flight;
   assign oldest_moves = ack_taken && ack_step != '0;
@@ -242,17 +245,24 @@ module llr_tx_framer
   end
 
   // -------------------------------------------------------- replay timer --
+  // The count holds from a rewind until its replay has issued a flit, so
+  // that a short REPLAY_TIMER cannot discard every replay read. It expires
+  // at or past the limit, so lowering REPLAY_TIMER takes effect at once.
   logic [15:0] replay_timer;
   logic        timer_counts;
+  logic        timer_holds;
   logic        timer_expired;
+  logic        first_pending;
 
   assign timer_counts  = link_up && in_flight != '0 && !oldest_moves;
-  assign timer_expired = timer_counts && cfg_replay_timer != 16'd0 && replay_timer + 16'd1 == cfg_replay_timer;
+  assign timer_holds   = rewind_pending || first_pending;
+  assign timer_expired = timer_counts && !timer_holds && cfg_replay_timer != 16'd0
+                         && {1'b0, replay_timer} + 17'd1 >= {1'b0, cfg_replay_timer};
 
   always_ff @(posedge clk) begin
     if (reset || !timer_counts || timer_expired)
       replay_timer <= 16'd0;
-    else
+    else if (!timer_holds)
       replay_timer <= replay_timer + 16'd1;
   end
 
@@ -278,6 +288,15 @@ module llr_tx_framer
   assign consume    = advance && pick_replay;
   assign rd_hold    = read_ready && !consume;
   assign read_lost  = read_issued && rd_hold;
+
+  always_ff @(posedge clk) begin
+    if (reset || link_clear)
+      first_pending <= 1'b0;
+    else if (rewind_pending)
+      first_pending <= in_flight != '0;
+    else if (consume)
+      first_pending <= 1'b0;
+  end
 
   // Outside a replay, replay_seq and read_seq follow next_seq.
   always_ff @(posedge clk) begin
@@ -329,6 +348,8 @@ module llr_tx_framer
       nak_pending <= nak_request || (nak_pending && !(advance && pick_nak));
     end
   end
+
+  assign nak_waiting = nak_pending;
 
   // -------------------------------------------------------------- events --
   always_ff @(posedge clk) begin
