@@ -66,7 +66,8 @@ set_multicycle_path -setup 8 -to   [get_ports {scan_out[*]}]
 set_multicycle_path -hold  7 -to   [get_ports {scan_out[*]}]
 
 # Scan enable changes only while the tester shifts at the 10 ns shift
-# period, where sign-off's mode shift times it. Its setup at the functional
-# period is left out of the flow, so that placement and repair do not treat
-# its buffer tree as critical. Its hold is still repaired.
+# period, where sign-off's mode shift times it to every scan-enable pin.
+# Its setup at the functional period is left out of the flow, so that
+# placement and repair do not treat its buffer tree as critical. Its hold
+# is still repaired.
 set_false_path -setup -from [get_ports scan_en]

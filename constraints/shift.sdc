@@ -22,8 +22,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # =============================================================== modes ==
-# Shift mode holds scan_en high for the whole load and unload.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree to every scan-enable pin is timed
+# at the shift period, and the functional paths with it.
 
 # scan_mode forces the synchronised resets off while shifting.
 set_case_analysis 1 [get_ports scan_mode]

@@ -408,6 +408,7 @@ flow-selftest: $(FLOW_RESULTS)/3_place.odb
 	! $(PROJECT_DIR)/scripts/floorplan_check $(FLOW_BUILD)/cases/floorplan_bad.odb $(FLOW_DIR)/config.mk > $(FLOW_BUILD)/cases/floorplan_bad.out
 	grep -q 'chain 2 does not reach scan_out' $(FLOW_BUILD)/cases/floorplan_bad.out
 	grep -q 'is MY, not R0' $(FLOW_BUILD)/cases/floorplan_bad.out
+	grep -q 'is not 2:1 with its long edge south' $(FLOW_BUILD)/cases/floorplan_bad.out
 	! $(PROJECT_DIR)/scripts/floorplan_check $< $(PROJECT_DIR)/tests/cases/clock_layers_bad.mk > $(FLOW_BUILD)/cases/clock_layers_bad.out
 	grep -q 'MIN_CLK_ROUTING_LAYER M4' $(FLOW_BUILD)/cases/clock_layers_bad.out
 	CASE_IN=$< CASE_OUT=$(FLOW_BUILD)/cases/slvt_bad.odb FLOW_HOME=$(FLOW_HOME) \

@@ -49,10 +49,10 @@ proc setting {name} {
 
 # ----------------------------------------------------------- settings --
 incr checks
-if {[setting CORE_UTILIZATION] == 56 && [setting CORE_ASPECT_RATIO] == 0.5} {
-    held "CORE_UTILIZATION 56 and CORE_ASPECT_RATIO 0.5"
+if {[setting CORE_UTILIZATION] == 56 && [setting CORE_ASPECT_RATIO] == 0.4909} {
+    held "CORE_UTILIZATION 56 and CORE_ASPECT_RATIO 0.4909"
 } else {
-    miss "CORE_UTILIZATION [setting CORE_UTILIZATION], CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO]: 56 and 0.5 expected"
+    miss "CORE_UTILIZATION [setting CORE_UTILIZATION], CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO]: 56 and 0.4909 expected"
 }
 incr checks
 if {[setting MAX_ROUTING_LAYER] eq "M7" && [setting MACRO_PLACE_HALO] eq "2 2"} {
@@ -73,12 +73,14 @@ set core [$block getCoreArea]
 set die  [$block getDieArea]
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
+set die_width   [um [$die dx]]
+set die_height  [um [$die dy]]
 incr checks
-set ratio [expr {$core_width / $core_height}]
-if {abs($ratio - 2.0) <= 0.04} {
-    held [format "core %.2f x %.2f um, long edge south" $core_width $core_height]
+set ratio [expr {$die_width / $die_height}]
+if {abs($ratio - 2.0) <= 0.01} {
+    held [format "die %.2f x %.2f um, 2:1 with its long edge south" $die_width $die_height]
 } else {
-    miss [format "core %.2f x %.2f um is not 2:1 with its long edge south" $core_width $core_height]
+    miss [format "die %.2f x %.2f um is not 2:1 with its long edge south" $die_width $die_height]
 }
 
 set macro_area 0.0

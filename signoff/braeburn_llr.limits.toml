@@ -81,8 +81,8 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Outline at RTL freeze: the 2:1 die that 56% starting utilization gives
-# (core 235.12 x 117.45 um, die 29,182.9 um2).
+# Outline: a 2:1 die with its long edge south, sized for 56% starting
+# utilization of cells and macros over the core.
 [[goal]]
 figure = "die_area_um2"
 max = 29200

@@ -4,8 +4,9 @@
 
 # Usage: CASE_IN=3_place.odb CASE_OUT=bad.odb openroad -exit tests/cases/floorplan_bad.tcl
 # Turns one replay memory to MY, so its pins face east, moves the first
-# transmit lane pin to the north edge, and cuts scan chain 2 from its
-# scan_out port. floorplan_check must report all three.
+# transmit lane pin to the north edge, cuts scan chain 2 from its
+# scan_out port, and widens the die by 2 um. floorplan_check must report
+# all four.
 
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
@@ -30,5 +31,7 @@ foreach iterm [$port_net getITerms] {
         $iterm disconnect
     }
 }
+
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 2 * $unit}] [$die yMax]]
 
 write_db $::env(CASE_OUT)
