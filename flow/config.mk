@@ -28,10 +28,11 @@ export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ---------------------------------------------------------- floorplan --
-# A core 2h + 4.32 um wide gives a 2:1 die, which at 56% is 0.4909.
+# A margin of seven rows, and a core 2h + 3.78 um wide for a 2:1 die,
+# which at 56% is an aspect ratio of 0.4920.
 export CORE_UTILIZATION     = 56
-export CORE_ASPECT_RATIO    = 0.4909
-export CORE_MARGIN          = 2.16
+export CORE_ASPECT_RATIO    = 0.4920
+export CORE_MARGIN          = 1.89
 export FOOTPRINT_TCL        = $(PROJECT_DIR)/flow/pins.tcl
 export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macros.tcl

@@ -3,10 +3,10 @@
 # ============================================================================
 
 # The clock gates' CLK to GCLK delay arcs hold the condition
-# (ENA) + (!ENA * SE). With scan_en held at 1, OpenSTA turns those arcs
-# off, so in mode shift every register behind a gate would go unclocked
-# and the mean clock arrival would count the free tree alone. The
-# sequential libraries are therefore read from copies without that
+# (ENA) + (!ENA * SE). Where scan_en is held at 1 by case analysis,
+# OpenSTA turns those arcs off, so every register behind a gate would go
+# unclocked and the mean clock arrival would count the free tree alone.
+# The sequential libraries are therefore read from copies without that
 # condition on the delay arcs, as sign-off reads them.
 proc views_ungated_copy {lib folder} {
     set handle [open $lib]

@@ -49,10 +49,10 @@ proc setting {name} {
 
 # ----------------------------------------------------------- settings --
 incr checks
-if {[setting CORE_UTILIZATION] == 56 && [setting CORE_ASPECT_RATIO] == 0.4909} {
-    held "CORE_UTILIZATION 56 and CORE_ASPECT_RATIO 0.4909"
+if {[setting CORE_UTILIZATION] == 56 && [setting CORE_ASPECT_RATIO] == 0.4920} {
+    held "CORE_UTILIZATION 56 and CORE_ASPECT_RATIO 0.4920"
 } else {
-    miss "CORE_UTILIZATION [setting CORE_UTILIZATION], CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO]: 56 and 0.4909 expected"
+    miss "CORE_UTILIZATION [setting CORE_UTILIZATION], CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO]: 56 and 0.4920 expected"
 }
 incr checks
 if {[setting MAX_ROUTING_LAYER] eq "M7" && [setting MACRO_PLACE_HALO] eq "2 2"} {
