@@ -112,15 +112,17 @@ below (the specification, sections 5.2 and 5.3).
 * Words of one lane keep their order, and the words of one flit reach
   the receive pins in the same cycle on every lane that carries them.
 * ``pcs_lane_ok`` is low for a lane whose receive path cannot be
-  trusted. The block masks the lane at once and reports it to the far
-  end.
+  trusted. The block takes no word from the lane in a cycle in which its
+  ``pcs_lane_ok`` is low, and reports the lane to the far end.
 
 Both switch links are credit based. The switch sends on ``sw_tx_*`` only
 with a credit in hand, and the six ingress entries carry full rate when
 ``sw_tx_valid`` follows a ``sw_tx_credit`` pulse by at most 4 cycles at
 the pins. On ``sw_rx_*`` the switch returns one ``sw_rx_credit`` pulse
-for each entry that it frees, starting after ``rst_n``, with at most 255
-outstanding.
+for each entry that it frees, with at most 255 outstanding. It must not
+return credits before the cycle of the block's first ``sw_tx_credit``
+pulse after ``rst_n``, because earlier pulses are lost (the interface
+description, section 1.2).
 
 6. Port timing
 ==============
@@ -132,28 +134,37 @@ change no earlier than the mean arrival, and an output changes no
 earlier than it. A neighbour that launches or captures on a clock
 skewed from the block's mean must absorb that skew itself. The budgets
 below are those of the signed-off constraints, with a BUFx4_ASAP7_75t_R
-driving every input and 5 fF on every output.
+driving every input and 5 fF on every output. A port that a mode does not
+list is not timed in that mode.
 
-.. table:: Port budgets, mode func
+.. table:: Port budgets
 
-   ========  =========  =====  ==============================================
-   Clock     Max delay  Min    Ports
-   ========  =========  =====  ==============================================
-   clk       550 ps     0      ``pcs_rx_*`` and ``pcs_lane_ok`` in,
-                               ``pcs_tx_*`` out
-   clk       600 ps     0      ``sw_tx_valid``, ``sw_tx_flit`` and
-                               ``sw_rx_credit`` in, ``sw_tx_credit``,
-                               ``sw_rx_valid`` and ``sw_rx_flit`` out
-   axi_clk   1100 ps    0      ``s_axi_*`` in and out, ``axi_irq`` out
-   clk       550 ps     0      ``axi_clk_en``, ``scan_en``, ``scan_mode``
-                               and ``scan_in`` in, ``scan_out`` out
-   none      550 ps     none   ``rst_n``
-   none      1100 ps    none   ``axi_rst_n``
-   ========  =========  =====  ==============================================
+   =====  ========  =========  =====  ==============================================
+   Mode   Clock     Max delay  Min    Ports
+   =====  ========  =========  =====  ==============================================
+   func   clk       550 ps     0      ``pcs_rx_*`` and ``pcs_lane_ok`` in,
+                                      ``pcs_tx_*`` out
+   func   clk       600 ps     0      ``sw_tx_valid``, ``sw_tx_flit`` and
+                                      ``sw_rx_credit`` in, ``sw_tx_credit``,
+                                      ``sw_rx_valid`` and ``sw_rx_flit`` out
+   func   axi_clk   1100 ps    0      ``s_axi_*`` in and out, ``axi_irq`` out
+   func   clk       550 ps     0      ``axi_clk_en``
+   func   none      550 ps     none   ``rst_n``
+   func   none      1100 ps    none   ``axi_rst_n``
+   shift  clk       4400 ps    0      ``scan_en`` to every scan-enable pin,
+                                      ``scan_in``, ``scan_out`` and every
+                                      other port except ``clk``, ``scan_mode``
+                                      and the resets
+   shift  none      4400 ps    none   ``rst_n`` and ``axi_rst_n``
+   =====  ========  =========  =====  ==============================================
 
 The resets are bounded from the pin to the first synchronizer stage only.
-``axi_clk`` has a period of 2.5 ns. In mode shift, at a 10 ns period,
-every port has 4400 ps and a minimum of 0 against ``clk``.
+``axi_clk`` has a period of 2.5 ns, and mode shift runs ``clk`` at a 10 ns
+period, so its 4400 ps are 44% of the shift period. Mode func holds
+``scan_en`` and ``scan_mode`` at 0 by case analysis and treats
+``scan_in`` and ``scan_out`` as false paths. ``scan_mode`` is a static
+pin, held at 1 for the whole test in mode shift, so no budget applies to
+it.
 
 7. Power
 ========
@@ -275,7 +286,7 @@ same extraction under each corner's name, as sign-off times them. The
 hand-off SDC is for timing the block's netlist with its SPEF. It names
 one reference register for all three corners, where sign-off picks the
 one nearest the mean at each corner, so port slacks differ from
-sign-off's by up to 5.1 ps (pass-15). In mode shift the clock gates must be read
+sign-off's by up to 5.1 ps (pass-15). The clock gates should be read
 without the condition ``(ENA) + (!ENA * SE)`` on their clock delay arcs,
-as sign-off and the views stage read them: with ``scan_en`` held at 1,
-OpenSTA otherwise leaves every gated register unclocked.
+as sign-off and the views stage read them, because OpenSTA leaves every
+gated register unclocked where ``scan_en`` is held at 1 by case analysis.

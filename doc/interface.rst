@@ -75,21 +75,24 @@ asynchronous reset inputs.
 
 The switch may present one flit per cycle for each credit that it holds.
 It starts with none, and the unit returns six credits, one pulse per
-cycle, after ``rst_n``. Each flit taken by the framer frees one FIFO entry
-and returns one credit, except while the link is DOWN, when returns wait.
-A flit presented without a credit is dropped and counted in
-PROTOCOL_ERRORS. A flit presented in cycle 0 returns its credit at the pins
-in cycle 2 when the framer takes it at once. The six entries carry full
-rate when the switch presents the next flit on that credit no later than
-cycle 6, which is 4 cycles after the credit pulse at the pins, or a
-turnaround of 5 cycles counting the pulse's own cycle.
+cycle, after ``rst_n``. A credit can be used from the cycle in which its
+``sw_tx_credit`` pulse is at the pins. Each flit taken by the framer
+frees one FIFO entry and returns one credit, except while the link is
+DOWN, when returns wait. A flit presented without a credit is dropped and
+counted in PROTOCOL_ERRORS. A flit presented in cycle 0 returns its
+credit at the pins in cycle 2 when the framer takes it at once. The six
+entries carry full rate when the switch presents the next flit on that
+credit no later than cycle 6, which is 4 cycles after the credit pulse at
+the pins, or a turnaround of 5 cycles counting the pulse's own cycle.
 
 1.2 Switch receive link
 -----------------------
 
 The unit presents one flit in a cycle with ``sw_rx_valid`` high for each
 credit that the switch has returned with ``sw_rx_credit``. The switch
-returns its credits after ``rst_n``, which it shares with the unit.
+shares ``rst_n`` with the unit. The unit takes ``sw_rx_credit`` pulses
+from the cycle of its first ``sw_tx_credit`` pulse after ``rst_n``, and
+the switch must not return credits before that cycle.
 
 1.3 AXI4-Lite slave
 -------------------
@@ -108,28 +111,34 @@ OKAY.
 ============
 
 The register map is given below. Addresses are byte addresses of 32-bit
-words, and bits not listed read 0 and ignore writes.
+words, and an address with bits 1:0 not zero is not in the register map.
+Bits not listed read 0 and ignore writes.
 
 .. table:: Register map
 
-   =======  ===============  ======  ========  ==============================
+   =======  ===============  ======  ========  ========================================
    Offset   Name             Access  Reset     Contents
-   =======  ===============  ======  ========  ==============================
+   =======  ===============  ======  ========  ========================================
    0x000    ID               RO      4C4C0001  block identity and version
-   0x004    LANE_DISABLE     RW      0         7:0 lanes taken out of use in
-                                               both directions
-   0x008    REPLAY_TIMER     RW      512       15:0 replay timer in cycles, 0
+   0x004    LANE_DISABLE     RW      0         7:0 lanes taken out of use in both
+                                               directions. Lane words within two
+                                               ``clk`` cycles of the write taking
+                                               effect may be taken with the old or
+                                               the new ``rx_ok``.
+   0x008    REPLAY_TIMER     RW      512       15:0 replay timer limit in cycles
+                                               (specification, section 4.3), 0
                                                disables it
-   0x00C    ERROR_INJECT     WO      0         0 write 1 to invert CRC bit 0
-                                               of the next data flit sent
-   0x010    STATUS           RO      0         1:0 link state (0 INIT, 1 UP,
-                                               2 DOWN), 15:8 transmit lane
-                                               mask, 23:16 lanes of the last
-                                               received flit, 31:24 far end
+   0x00C    ERROR_INJECT     WO      0         0 write 1 to invert CRC bit 0 of the
+                                               next data flit sent
+   0x010    STATUS           RO      0         1:0 link state (0 INIT, 1 UP, 2 DOWN),
+                                               15:8 transmit lane mask, 23:16 lanes
+                                               of the last complete received flit,
+                                               intact or not, 31:24 far end
                                                ``rx_ok``
-   0x014    IRQ_STATUS       W1C     0         0 link up, 1 link down,
-                                               2 transmit width changed,
-                                               3 flits discarded at init
+   0x014    IRQ_STATUS       W1C     0         0 link up, 1 link down (entry into
+                                               DOWN), 2 transmit width changed,
+                                               3 flits discarded at init (one or
+                                               more)
    0x018    IRQ_ENABLE       RW      0         3:0 enables for IRQ_STATUS
    0x020    TX_DATA_FLITS    RC      0         new data flits sent
    0x024    RX_DATA_FLITS    RC      0         data flits accepted
@@ -137,14 +146,13 @@ words, and bits not listed read 0 and ignore writes.
    0x02C    SEQ_ERRORS       RC      0         data flits dropped on a gap
    0x030    NAKS_SENT        RC      0         NAK flits sent
    0x034    NAKS_RECEIVED    RC      0         intact NAK flits received
-   0x038    REPLAYS          RC      0         rewinds started
-   0x03C    INIT_DISCARDED   RC      0         unacknowledged flits discarded
-                                               by init exchanges
+   0x038    REPLAYS          RC      0         rewinds with flits unacknowledged
+   0x03C    INIT_DISCARDED   RC      0         unacknowledged flits discarded by
+                                               init exchanges
    0x040    WIDTH_CHANGES    RC      0         transmit lane mask changes
-   0x044    PROTOCOL_ERRORS  RC      0         switch flits without credit and
-                                               data flits with the receive
-                                               buffer full
-   =======  ===============  ======  ========  ==============================
+   0x044    PROTOCOL_ERRORS  RC      0         switch flits without credit and data
+                                               flits with the receive buffer full
+   =======  ===============  ======  ========  ========================================
 
 The counters at 0x020 to 0x044 are 16 bits wide, saturate at 65535, and
 are cleared by a write with any strobe set (access RC). ``axi_irq`` is the
@@ -168,8 +176,9 @@ fixed as below.
    one ``clk`` cycle                    event counting after the clear
    IRQ_STATUS write of 1 and a new      the bit stays set
    event for that bit
-   two events for one counter in one    not possible, each counter has one
-   cycle                                source
+   a switch flit without credit and a   PROTOCOL_ERRORS counts both
+   data flit with the receive buffer
+   full in one cycle
    write of AW and W in one cycle, or   order is free, the write takes
    in either order                      effect once both are held
    ERROR_INJECT while an injection is   one injection, on the next data

@@ -92,9 +92,8 @@ fields lie in the low payload bits, and payload bits 447:32 are zero.
    ======  ========  =====================================================
 
 Idle, NAK and control flits carry seq 0, and idle and NAK flits a zero
-payload. Every flit, whatever its kind,
-carries the sender's current ack and credit fields, and only intact flits
-are used by the receiver.
+payload. Every flit, whatever its kind, carries the sender's current ack
+and credit fields. The receiver uses them as section 4.2 gives.
 
 3. Link states
 ==============
@@ -151,15 +150,22 @@ An end leaves INIT for UP when its own ``seen`` condition holds, it
 has received either an init flit with ``seen`` = 1 or any intact non-init
 flit after its first init flit, and its transmit mask is set. The second
 case covers a far end that has gone UP and no longer sends init flits.
-The mask follows the far end's ``rx_ok`` by two cycles (section 5.1), so
-the first flit of UP always has lanes to go on, and an end whose far end
-reports fewer than two usable lanes stays in INIT. The flit that
+An intact init flit with ``seen`` = 0 that arrives in INIT outside the
+reset guard withdraws an earlier ``seen`` = 1 and an earlier non-init flit,
+because the far end has restarted again. The end then waits for
+``seen`` = 1 from the far end's new episode, or for a non-init flit after
+that init flit. It does not clear the sequence state again, since it has
+sent no data since it entered INIT.
+
+The transmit mask follows the far end's ``rx_ok`` by two cycles (section
+5.1), so the first flit of UP always has lanes to go on, and an end whose
+far end reports fewer than two usable lanes stays in INIT. The flit that
 completes INIT is not otherwise used.
 
-In UP and DOWN, an init flit with ``seen`` = 1 is ignored. It can only be
-a late copy from the far end's INIT episode, which ended when the far end
-saw this end's ``seen``. While in INIT, a further init flit never clears
-the state again.
+In UP and DOWN, an init flit with ``seen`` = 1 changes only the far end's
+``rx_ok`` and ``echo`` (section 5.4). It can only be a late copy from the
+far end's INIT episode, which ended when the far end saw this end's
+``seen``.
 
 For 512 cycles after its own ``rst_n`` is released, an end ignores every
 received control flit, so that an init flit sent before the reset cannot
@@ -177,16 +183,20 @@ credit 0.
 
 An UP end goes DOWN when fewer than two lanes are usable in either
 direction (section 5.1), or when no intact flit has been received for
-4096 cycles. The sequence, acknowledge, credit and replay state is kept.
-While DOWN, the end sends health reports in the two-lane rotation,
-returns no credits to the switch, and still uses the ack and credit
-fields of intact flits.
+4096 cycles. These cycles are counted in UP, from the later of the entry
+into UP and the last intact flit. The sequence, acknowledge, credit and
+replay state is kept. While DOWN, the end sends health reports in the
+two-lane rotation, returns no credits to the switch, and still updates
+its sender from received flits (section 4.2). DOWN health reports carry
+``report`` = 1, and an UP end answers them.
 
-A DOWN end goes UP when it receives an intact flit and at least two lanes
-are usable in each direction. It then rewinds its transmitter to
-``oldest`` (section 4.3), so every unacknowledged flit is replayed and
-delivered exactly once. An init flit with ``seen`` = 0 takes a DOWN end to
-INIT.
+A DOWN end goes UP when it receives an intact non-init flit and at least
+two lanes are usable in each direction. It then rewinds its transmitter
+to ``oldest`` (section 4.3), so every unacknowledged flit is replayed and
+delivered exactly once. The rewind may come before the ack field of the
+flit that ends DOWN is used. The flit held in the replay read register at
+DOWN may be sent once in the first slots of UP, before the rewind. An
+init flit with ``seen`` = 0 takes a DOWN end to INIT.
 
 4. Transmit
 ===========
@@ -220,12 +230,14 @@ of the next data flit sent, new or replayed.
 4.2 Acknowledge and credits
 ---------------------------
 
-Every intact flit received in UP or DOWN updates the sender. Its ack
-field acknowledges all flits up to and including that seq when it lies in
-the window from ``oldest - 1`` to ``next_seq - 1``, and is ignored
-otherwise, and ``oldest`` becomes ack + 1. Its credit field ``c`` adds
-``4 * ((c - last) mod 64)`` to ``far_credits``, and ``last`` becomes
-``c``.
+Only intact non-init flits received in UP or DOWN update the sender. The
+ack field of such a flit acknowledges all flits up to and including that
+seq when it lies in the window from ``oldest - 1`` to ``next_seq - 1``,
+and is ignored otherwise, and ``oldest`` becomes ack + 1. Its credit
+field ``c`` adds ``4 * ((c - last) mod 64)`` to ``far_credits``, and
+``last`` becomes ``c``. The ack and credit fields of init flits are not
+used in any state, so ``oldest``, ``far_credits`` and ``last`` never move
+on an init flit.
 
 The receiver counts each receive-buffer entry read out by the switch in
 UP or DOWN. The credit field of every transmitted flit is bits 7:2 of
@@ -240,23 +252,36 @@ update, so the 6-bit count in units of 4 never aliases.
 The sender rewinds, setting the replay pointer to ``oldest``, when:
 
 * it receives an intact NAK (after using its ack field),
-* the replay timer expires: the timer counts cycles in UP while flits are
-  unacknowledged and ``oldest`` does not move, and expires at the
-  REPLAY_TIMER value (512 by default, 0 disables it),
+* the replay timer expires (below),
 * its transmit lane mask for ordinary flits changes, since flits in
   flight at a width change are usually lost, and
 * it goes from DOWN to UP.
 
-A rewind with nothing unacknowledged does nothing. A rewind during a
-replay restarts the replay from ``oldest``. A replay ends when the
-replay pointer reaches ``next_seq``. The replay buffer is single-ported,
-so a rewind that meets the write of the last new flit starts one cycle
-later.
+A rewind with nothing unacknowledged starts no replay and ends one that
+is running. A replay may go on through flits acknowledged meanwhile. A
+rewind during a replay restarts the replay from ``oldest``. The replay
+buffer is single-ported, so a rewind that meets the write of the last new
+flit starts one cycle later.
+
 A replay ends when the framer has issued the flit before ``next_seq``,
 not when the replay pointer reaches it, and replay data that the framer
 does not take in its slot are held in the read register. New flits wait
 until the replay has ended, so they never overtake it. A rewind discards
-the replay read in flight and the contents of the read register.
+the replay read in flight and the contents of the read register. After a
+control or NAK flit takes a replay's slot, and after the last replayed
+flit, up to two slots may be idle.
+
+The replay timer counts cycles in UP while flits are unacknowledged and
+``oldest`` does not move, and is zero in every other cycle. It starts
+again from zero when ``oldest`` moves and after each expiry. It expires
+once its count reaches or passes the REPLAY_TIMER value (512 by default),
+and a value of 0 disables it. From every rewind until the replay that the
+rewind started has issued its first flit, the count holds and cannot
+expire, so every replay sends at least its first flit before a timer
+rewind can discard it. A rewind with nothing unacknowledged ends the
+hold. The count also runs while the timer is disabled. A REPLAY_TIMER
+write, or the default restored by ``axi_rst_n``, that sets a limit at or
+below the count therefore gives a rewind within a few cycles.
 
 5. Lanes
 ========
@@ -294,7 +319,9 @@ the wrong width or phase.
 ----------------------
 
 A receive lane word is taken where ``pcs_rx_valid`` is high and the lane
-is in ``rx_ok``. Cycles in which no word is taken are skipped.
+is in ``rx_ok`` of the same cycle. A lane's word is not taken in the cycle
+in which its ``pcs_lane_ok`` falls, and is taken in the cycle in which it
+rises. Cycles in which no word is taken are skipped.
 
 * A cycle whose taken words all have start set, on 2, 4 or 8 lanes, begins
   a flit of width equal to that lane count, and a flit still being
@@ -302,24 +329,28 @@ is in ``rx_ok``. Cycles in which no word is taken are skipped.
 * A cycle without start continues the flit being collected when it has
   exactly the same taken lanes. A flit is complete after 8/W word cycles.
 * Any other cycle is malformed. The flit being collected, if any, is
-  dropped and counted as malformed. Words without start while no flit is
-  being collected are dropped without being counted.
+  dropped and counted as malformed. Words taken while no flit is being
+  collected are dropped without being counted, whether they lack start
+  or have it on a lane count other than 2, 4 or 8.
 
 A malformed flit counts as a CRC error.
 
 5.4 Health exchange
 -------------------
 
-An end's health report is its ``rx_ok``. When ``rx_ok`` changes in UP,
-the end sends a control flit with ``report`` = 1, and the report is
-pending until a control flit arrives whose ``echo`` equals the current
-``rx_ok``. A pending report is sent again every 64 cycles as a two-lane
-control flit on the next pair of the rotation.
+An end's health report is its ``rx_ok``. A report is pending whenever
+the far end's last ``echo`` differs from ``rx_ok``, so a change in INIT
+or DOWN is reported from the entry into UP. When ``rx_ok`` changes in UP,
+the end sends a control flit with ``report`` = 1. A pending report is
+sent again every 64 cycles as a two-lane control flit on the next pair of
+the rotation.
 
 An end that receives a control flit with ``report`` = 1 records the far
 end's ``rx_ok``, chooses its new lane mask, and answers with a control
-flit with ``report`` = 0 sent on the new mask. Every intact control or
-init flit updates the far end's ``rx_ok`` and ``echo`` at the receiver.
+flit with ``report`` = 0 sent on the new mask. An answer that falls due
+with a new report of the end's own goes in one control flit with
+``report`` = 1 on the new mask. Every intact control or init flit updates
+the far end's ``rx_ok`` and ``echo`` at the receiver.
 
 A receiver whose flit width changes may send a new NAK, because flits in
 flight at the change are usually lost.
@@ -346,18 +377,21 @@ An intact data flit received in UP or DOWN is handled by its seq.
    =================================  ======================================
    Condition                          Action
    =================================  ======================================
-   seq = expected, buffer not full    accept, expected + 1, ack = seq,
-                                      NAK allowed again
+   seq = expected, buffer not full    accept, expected + 1, ack = seq
    seq = expected, buffer full        drop, count a protocol error
    expected - seq in 1 to 2048        duplicate, drop silently
    any other seq                      gap, drop, count a sequence error,
                                       send a NAK if allowed
    =================================  ======================================
 
-A flit that is not intact counts a CRC error and sends a NAK if allowed,
-in UP only. After a NAK is sent no further NAK is allowed until a flit
-is accepted or the received width changes. A NAK names ``ack``, the last
-good seq, in its ack field. In INIT all data flits are dropped.
+A flit that is not intact counts a CRC error in every state, and sends a
+NAK if allowed in UP only. A gap in DOWN sends no NAK. After a NAK is
+sent no further NAK is allowed until a flit is accepted after it or the
+received width changes. An accept made while the NAK still waits in the
+framer, including the cycle in which the framer sends it, does not count.
+A NAK not yet sent when the link goes DOWN is sent after the return to
+UP. A NAK names ``ack``, the last good seq, in its ack field. In INIT all
+data flits are dropped.
 
 6.2 Receive buffer and switch link
 ----------------------------------
@@ -403,9 +437,20 @@ of a received data flit is at the pins.
    8      first lane word of the flit carrying the ack at the pins
    =====  ============================================================
 
-The limits are 7 cycles for the transmit latency and 11 for the
-acknowledge latency. At narrower widths the framer issues one flit every
-8/W cycles and both latencies grow.
+At narrower widths the framer issues one flit every 8/W cycles and both
+latencies grow. The table below gives the latency limits. At full width
+they hold under full-rate traffic, and at 4 and 2 lanes on a link that is
+otherwise idle.
+
+.. table:: Latency limits
+
+   =====  ==========  ===========
+   Lanes  Transmit    Acknowledge
+   =====  ==========  ===========
+   8      7 cycles    11 cycles
+   4      8 cycles    11 cycles
+   2      17 cycles   17 cycles
+   =====  ==========  ===========
 
 Replay data are read from the macros and registered next to them before
 the framer's select, so the replay pointer runs two cycles ahead of the
@@ -467,7 +512,8 @@ have no effect. Configuration registers keep their values.
 
 During ``axi_rst_n`` alone the link keeps running. The configuration
 defaults take effect at once, so a LANE_DISABLE that returns to 0 changes
-``rx_ok`` and starts a health report. Counters keep their values.
+``rx_ok`` and starts a health report. Counters keep their values, and an
+injection that waits is kept through ``axi_rst_n``.
 
 No port accepts a transfer while the logic behind it is in reset. The
 unit returns one ``sw_tx_credit`` pulse for each of the six FIFO entries
@@ -478,10 +524,11 @@ protocol error.
 8.3 Modes
 ---------
 
-Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. Mode ``shift``
-holds both at 1, shifts the scan chains at 100 MHz, opens every clock
-gate and holds the synchronized resets inactive. There is no separate
-capture mode.
+Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. In mode ``shift``,
+``scan_mode`` is held at 1 for the whole test, which holds the
+synchronized resets inactive, and ``scan_en`` is high while the scan
+chains shift at 100 MHz, which opens every clock gate. There is no
+separate capture mode.
 
 9. Physical plan
 ================
