@@ -79,6 +79,7 @@ module llr_ref_end
   bit          replay_active;
   logic [11:0] replay_ptr;
   int          replay_count;
+  bit          timer_hold;
   logic [11:0] oldest_seen;
 
   bit          seen_init;
@@ -88,6 +89,7 @@ module llr_ref_end
 
   bit          nak_req;
   bit          nak_allowed;
+  bit          nak_leaving;
   int          last_rx_width;
   int          crc_backlog;
 
@@ -142,11 +144,15 @@ module llr_ref_end
     return count_lanes(rx_ok) >= 2 && width_of(usable_lanes()) >= 2;
   endfunction
 
+  // The timer holds from a rewind until its replay has issued a flit
   function void rewind();
     if (next_seq != oldest) begin
       replay_active = 1;
       replay_ptr    = oldest;
+      timer_hold    = 1;
       events.replay    = 1'b1;
+    end else begin
+      timer_hold = 0;
     end
   endfunction
 
@@ -167,12 +173,14 @@ module llr_ref_end
     freed          = '0;
     replay_active  = 0;
     replay_count   = 0;
+    timer_hold     = 0;
     link           = REF_INIT;
     seen_init      = 0;
     far_ready      = 0;
     quiet          = 0;
     nak_req        = 0;
     nak_allowed    = 1;
+    nak_leaving    = 0;
     answer_req     = 0;
     report_pending = 0;
     report_first   = 0;
@@ -214,11 +222,12 @@ module llr_ref_end
       end
     end
 
+    // In INIT a later seen = 0 means that the far end has restarted again,
+    // so it withdraws an earlier seen = 1 or non-init flit.
     if (is_init(f)) begin
       if (link == REF_INIT) begin
         seen_init = 1;
-        if (seen_of(f))
-          far_ready = 1;
+        far_ready = seen_of(f);
       end else if (!seen_of(f)) begin
         clear_sequence();
         seen_init = 1;
@@ -248,7 +257,9 @@ module llr_ref_end
             rxbuf_q.push_back(f);
             ack         = expected;
             expected    = expected + 12'd1;
-            nak_allowed = 1;
+            // only an accept after the NAK has left the framer allows the next
+            if (!nak_req && !nak_leaving)
+              nak_allowed = 1;
             events.rx_data = 1'b1;
           end else begin
             events.protocol_error = 1'b1;
@@ -394,13 +405,15 @@ module llr_ref_end
       end
       C_NAK: begin
         f = make_flit('0, credit, REF_NAK, 12'd0, ack);
-        s.mask  = tx_mask;
-        nak_req = 0;
+        s.mask      = tx_mask;
+        nak_req     = 0;
+        nak_leaving = 1;
         events.nak_sent = 1'b1;
       end
       C_REPLAY: begin
         f = make_flit(replay_mem[replay_ptr[7:0]], credit, REF_DATA, replay_ptr, ack);
         s.mask     = tx_mask;
+        timer_hold = 0;
         replay_ptr = replay_ptr + 12'd1;
         if (replay_ptr == next_seq)
           replay_active = 0;
@@ -496,7 +509,8 @@ module llr_ref_end
       sw_tx_credit <= 1'b0;
       ev           <= '0;
     end else begin
-      events = '0;
+      events      = '0;
+      nak_leaving = 0;
 
       // framer, with the choice made at the end of the last cycle
       framed = run_framer(choice);
@@ -606,9 +620,9 @@ module llr_ref_end
       if (link == REF_UP && next_seq != oldest) begin
         if (oldest != oldest_seen)
           replay_count = 0;
-        else
+        else if (!timer_hold)
           replay_count++;
-        if (cfg_replay_timer != 0 && replay_count >= int'(cfg_replay_timer)) begin
+        if (!timer_hold && cfg_replay_timer != 0 && replay_count >= int'(cfg_replay_timer)) begin
           rewind();
           replay_count = 0;
         end

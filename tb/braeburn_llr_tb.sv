@@ -87,6 +87,16 @@ module braeburn_llr_tb;
   logic [3:0]  to_dut_kinds    = 4'b0010;
   logic        to_dut_gap      = 1'b0;
   logic        to_dut_cut      = 1'b0;
+  logic        to_dut_copy     = 1'b0;
+  logic        to_dut_fall     = 1'b0;
+  logic [7:0]  to_dut_fall_lanes = '0;
+  logic [3:0]  to_dut_fall_kinds = '0;
+  logic        to_dut_garble   = 1'b0;
+  logic        to_dut_rise     = 1'b0;
+  logic [3:0]  to_dut_rise_kinds = '0;
+  logic        to_dut_ack_hold = 1'b0;
+  logic        to_dut_forge    = 1'b0;
+  flit_t       to_dut_forged   = '0;
 
   logic [7:0]  far_disable  = '0;
   logic [15:0] far_timer    = 16'd512;
@@ -120,6 +130,10 @@ module braeburn_llr_tb;
   logic [7:0]   dut_rx_start;
   logic [15:0]  scan_out;
   logic         axi_irq;
+  logic [7:0]   to_dut_down;
+  logic [7:0]   dut_pcs_lane_ok;
+
+  assign dut_pcs_lane_ok = dut_lane_ok & ~to_dut_down;
 
   logic         far_sw_tx_valid;
   logic [511:0] far_sw_tx_flit;
@@ -182,7 +196,7 @@ module braeburn_llr_tb;
     .pcs_rx_data   (dut_rx_data),
     .pcs_rx_valid  (dut_rx_valid),
     .pcs_rx_start  (dut_rx_start),
-    .pcs_lane_ok   (dut_lane_ok),
+    .pcs_lane_ok   (dut_pcs_lane_ok),
     .axi_clk_en    (axi_clk_en),
     .axi_rst_n     (axi_rst_n),
     .axi_irq       (axi_irq),
@@ -247,6 +261,9 @@ module braeburn_llr_tb;
     .delay (to_far_delay), .dead (to_far_dead), .error_ppm (to_far_ppm),
     .corrupt_request (to_far_corrupt), .corrupt_kinds (to_far_kinds), .gap_request (1'b0),
     .cut_request (1'b0),
+    .copy_request (1'b0), .fall_request (1'b0), .fall_lanes (8'h00), .fall_kinds (4'h0),
+    .fall_garble (1'b0), .rise_request (1'b0), .rise_kinds (4'h0), .ack_hold (1'b0),
+    .forge_request (1'b0), .forge_flit ('0), .lanes_down (),
     .corrupted_idle (to_far_bad_idle), .corrupted_data (to_far_bad_data),
     .corrupted_nak (to_far_bad_nak), .corrupted_control (to_far_bad_ctl),
     .corrupt_waiting (to_far_waiting)
@@ -259,6 +276,10 @@ module braeburn_llr_tb;
     .delay (to_dut_delay), .dead (to_dut_dead), .error_ppm (to_dut_ppm),
     .corrupt_request (to_dut_corrupt), .corrupt_kinds (to_dut_kinds), .gap_request (to_dut_gap),
     .cut_request (to_dut_cut),
+    .copy_request (to_dut_copy), .fall_request (to_dut_fall), .fall_lanes (to_dut_fall_lanes),
+    .fall_kinds (to_dut_fall_kinds), .fall_garble (to_dut_garble), .rise_request (to_dut_rise),
+    .rise_kinds (to_dut_rise_kinds), .ack_hold (to_dut_ack_hold), .forge_request (to_dut_forge),
+    .forge_flit (to_dut_forged), .lanes_down (to_dut_down),
     .corrupted_idle (to_dut_bad_idle), .corrupted_data (to_dut_bad_data),
     .corrupted_nak (to_dut_bad_nak), .corrupted_control (to_dut_bad_ctl),
     .corrupt_waiting (to_dut_waiting)
@@ -343,7 +364,7 @@ module braeburn_llr_tb;
   llr_tb_flit_mon #(.NAME("dut pcs_rx")) mon_dut_rx (
     .clk (clk), .cycle (cycle), .mode (dut_mode == 1 ? 1 : 2),
     .data (dut_rx_data), .valid (dut_rx_valid), .start (dut_rx_start),
-    .lane_ok (dut_lane_ok & ~shadow_lane_disable),
+    .lane_ok (dut_pcs_lane_ok & ~shadow_lane_disable),
     .done (rx_mon_done), .flit (rx_mon_flit), .mask (rx_mon_mask), .first_cycle (rx_mon_first),
     .last_cycle (rx_mon_last), .intact (rx_mon_intact), .dropped (rx_mon_dropped), .errors (rx_mon_errors)
   );
@@ -371,6 +392,7 @@ module braeburn_llr_tb;
 
   board_t to_far_board = '{0, 0, 0, 0};
   board_t to_dut_board = '{0, 0, 0, 0};
+  bit          far_got [int];
   logic [11:0] to_dut_last_seq   = 12'hFFF;
   bit          to_dut_restart_ok = 1;
   int          to_dut_last_cycle = 0;
@@ -416,6 +438,7 @@ module braeburn_llr_tb;
 
   always @(posedge clk) begin
     if (sw_far_rx_done) begin
+      far_got[payload_id(sw_far_rx_flit[447:0])] = 1;
       to_far_board = score("dut to far", sw_far_rx_flit, DUT_TAG, to_far_board);
       if (gap_on && sw_far_rx_cycle - max_of(to_far_last_cycle, gap_from) > gap_best) begin
         gap_best     = sw_far_rx_cycle - max_of(to_far_last_cycle, gap_from);
@@ -489,6 +512,11 @@ module braeburn_llr_tb;
   int          dut_freed         = 0;
   logic [5:0]  dut_last_credit   = '0;
   int          credit_units      = 0;
+  int          dut_flit_first    = 0;
+  int          dut_new_cycle     = 0;
+  int          dut_last_nak_ack  = -1;
+  int          dut_last_nak_cycle = 0;
+  int          discard_ids [$];
 
   // lane health as set
   logic [7:0]  dut_rx_ok_exp;
@@ -497,7 +525,7 @@ module braeburn_llr_tb;
   int          health_changed    = 0;
   logic [23:0] health_was        = '0;
 
-  assign dut_rx_ok_exp = dut_lane_ok & ~shadow_lane_disable;
+  assign dut_rx_ok_exp = dut_pcs_lane_ok & ~shadow_lane_disable;
   assign far_rx_ok_exp = far_lane_ok & ~far_disable;
   assign dut_mask_exp  = ordinary_mask(far_rx_ok_exp & ~shadow_lane_disable);
 
@@ -530,6 +558,9 @@ module braeburn_llr_tb;
       discard_expect = 0;
     else
       discard_expect += lost;
+    if (!dut_was_reset)
+      for (int k = 0; k < lost; k++)
+        discard_ids.push_back(seq_id[seq_add(dut_oldest_est, k)]);
     dut_was_reset = 0;
     if (dut_frame_next > to_far_board.loss_upto)
       to_far_board.loss_upto = dut_frame_next;
@@ -571,6 +602,7 @@ module braeburn_llr_tb;
       if (id != dut_frame_next)
         fail($sformatf("new data flit seq %0d carries payload %0d, expected %0d", s, id, dut_frame_next));
       dut_frame_next = id + 1;
+      dut_new_cycle  = first;
       seq_id[s]      = id;
       dut_seq_next   = dut_seq_next + 12'd1;
       dut_new_flits++;
@@ -711,6 +743,8 @@ module braeburn_llr_tb;
             dut_naks_sent++;
             if (dut_first_nak_ack < 0)
               dut_first_nak_ack = int'(ack_of(f));
+            dut_last_nak_ack   = int'(ack_of(f));
+            dut_last_nak_cycle = tx_mon_first;
           end
           REF_CONTROL: begin
             check_control_fields(f);
@@ -731,6 +765,17 @@ module braeburn_llr_tb;
       dut_last_mask = tx_mon_mask;
     end
   end
+
+  always @(posedge clk)
+    if (tx_mon_done)
+      dut_flit_first <= tx_mon_first;
+
+  // the far end's last credit field that the DUT uses
+  logic [5:0] far_credit_seen = '0;
+
+  always @(posedge clk)
+    if (rx_mon_done && rx_mon_intact && !is_init(rx_mon_flit))
+      far_credit_seen <= credit_of(rx_mon_flit);
 
   // entries freed outside INIT, the source of the credit field
   int          freed_history [32];
@@ -759,10 +804,13 @@ module braeburn_llr_tb;
   int          rx_report_cycle = 0;
   int          last_arrival    = 0;
   int          rx_seen_inits   = 0;
+  int          rx_bad_cycle    = 0;
 
   always @(posedge clk) begin
     if (rx_mon_dropped)
       rx_bad++;
+    if (rx_mon_done && !rx_mon_intact)
+      rx_bad_cycle = rx_mon_last;
     if (rx_mon_done) begin
       flit_t       f;
       logic [11:0] s;
@@ -2626,20 +2674,616 @@ module braeburn_llr_tb;
     expect_counter(A_RX_DATA_FLITS, to_dut_board.count, "RX_DATA_FLITS");
   endtask
 
+  // ----------------------------------------------------- far flit pairs --
+  // Two flits that leave the far switch in consecutive cycles
+  task automatic far_pair();
+    far_tx_mode = 1;
+    tick();
+    tick();
+    far_tx_mode = 0;
+  endtask
+
+  // Each copy leaves the channel toward the DUT one cycle longer
+  int copies_made = 0;
+
+  // Cycles until the DUT's flit slot is at offset, counted from its start
+  task automatic align_to_slot(input int slot, input int offset);
+    while ((now - dut_flit_first) % slot != offset)
+      tick();
+  endtask
+
+  // ---------------------------------------------------- NAK after a NAK --
+  // A bad copy of the expected flit, then that flit and the next, all at
+  // eight lanes while the DUT transmits at 4, 2 or 8 lanes. Both accepts
+  // fall before the NAK leaves the framer when its ack field shows them.
+  task automatic nak_round(input int lanes, input int offset, inout int shown);
+    logic [11:0] expected;
+    int          naks;
+    int          bad;
+    int          accepts;
+    int          nak_at;
+    string       what;
+
+    what     = $sformatf("%0d lanes, offset %0d", lanes, offset);
+    expected = predicted_expected;
+    naks     = dut_naks_sent;
+    bad      = rx_bad;
+    accepts  = predicted_accepts;
+    to_dut_copy <= 1'b1;
+    tick();
+    to_dut_copy <= 1'b0;
+    align_to_slot(8 / lanes, (offset + 8 - copies_made % 8) % (8 / lanes));
+    copies_made++;
+    far_pair();
+    nak_at = now;
+    while (dut_naks_sent == naks && now - nak_at < 200)
+      tick();
+    wait_cycles(8);
+    check(dut_naks_sent == naks + 1 && rx_bad == bad + 1 && predicted_accepts == accepts + 2,
+          $sformatf("%s: bad copy of seq %0d and two good flits give one NAK (%0d sent, %0d accepted)",
+                    what, expected, dut_naks_sent - naks, predicted_accepts - accepts));
+    nak_at = dut_last_nak_cycle;
+    check(last_arrival == rx_bad_cycle + 2,
+          $sformatf("%s: bad flit and seq %0d and %0d at pcs_rx in consecutive cycles", what, expected,
+                    expected + 12'd1));
+
+    // second bad flit 20 cycles after the NAK, nothing accepted since
+    while (now < nak_at + 20)
+      tick();
+    pulse_f2d_corrupt(4'b0001);
+    wait_cycles(100);
+    // An ack field of the first seq means that the second was accepted in
+    // the cycle in which the framer took the NAK, which allows no NAK either.
+    if (dut_last_nak_ack == int'(expected + 12'd1))
+      shown++;
+    check((dut_last_nak_ack == int'(expected) || dut_last_nak_ack == int'(expected + 12'd1))
+          && dut_naks_sent == naks + 1 && rx_bad == bad + 2 && predicted_accepts == accepts + 2,
+          $sformatf("%s: NAK ack %0d, no NAK for the next bad flit (%0d sent)",
+                    what, dut_last_nak_ack, dut_naks_sent - naks - 1));
+
+    // an accept after the NAK allows the next one
+    naks = dut_naks_sent;
+    send_one(1'b1);
+    pulse_f2d_corrupt(4'b0001);
+    wait_cycles(100);
+    check(dut_naks_sent == naks + 1, $sformatf("%s: NAK again after an accept (%0d sent)", what, dut_naks_sent - naks));
+    send_one(1'b1);
+  endtask
+
+  task automatic test_nak_wait();
+    tally_t base;
+    int     shown;
+
+    dut_tx_mode = 0;
+    far_tx_mode = 0;
+    wait_cycles(100);
+    base = tally_now();
+    clear_counters();
+    for (int step = 0; step < 3; step++) begin
+      int         lanes;
+      logic [7:0] dead;
+      lanes = step == 0 ? 4 : step == 1 ? 2 : 8;
+      dead  = step == 0 ? 8'hF0 : step == 1 ? 8'hFC : 8'h00;
+      set_dead(dead, 8'h00);
+      wait_cycles(500);
+      check(count_lanes(dut_last_mask) == lanes && last_far_tx_mask == 8'hFF,
+            $sformatf("DUT transmits on lanes %02h, far end on %02h", dut_last_mask, last_far_tx_mask));
+      send_one(1'b1);
+      shown = 0;
+      for (int offset = 0; offset < 8 / lanes; offset++)
+        nak_round(lanes, offset, shown);
+      if (lanes < 8)
+        check(shown > 0, $sformatf("%0d lanes: a NAK showed both accepts in %0d of %0d rounds", lanes, shown, 8 / lanes));
+    end
+    set_dead(8'h00, 8'h00);
+    wait_cycles(500);
+    drain(2000);
+    close_boards();
+    check_counters(base, 0, -1);
+  endtask
+
+  // -------------------------------------------------- replay timer hold --
+  // A replay must issue its first flit before a timer rewind can discard
+  // it, so with the far end's acks held every rewind shows on the wire.
+  task automatic hold_round(input int lanes, input int timer);
+    logic [31:0] replays;
+    int          seen;
+    string       what;
+
+    what = $sformatf("REPLAY_TIMER %0d at %0d lanes, acks held", timer, lanes);
+    to_dut_ack_hold <= 1'b1;
+    wait_cycles(40);
+    reg_write(A_REPLAYS, 32'h0);
+    seen = dut_rewinds_seen;
+    reg_write(A_REPLAY_TIMER, 32'(timer));
+    dut_tx_mode = 1;
+    repeat (3) tick();
+    dut_tx_mode = 0;
+    wait_cycles(300);
+    reg_write(A_REPLAY_TIMER, 32'h0);
+    wait_cycles(100);
+    reg_read(A_REPLAYS, replays);
+    check(dut_rewinds_seen - seen >= 3 && int'(replays) == dut_rewinds_seen - seen,
+          $sformatf("%s: REPLAYS %0d, replays begun on the wire %0d", what, replays, dut_rewinds_seen - seen));
+    to_dut_ack_hold <= 1'b0;
+    wait_cycles(100);
+    check(dut_seq_next == dut_oldest_est, $sformatf("%s: all acknowledged once the acks flow", what));
+  endtask
+
+  // The timer expires about when the ack of a lone flit arrives, so that
+  // some rewinds meet the ack before their replay is out. The timer must
+  // still replay a later flit that the far end never sees.
+  task automatic expiry_meets_ack(input int timer);
+    int    seen;
+    int    sent;
+    string what;
+
+    what = $sformatf("REPLAY_TIMER %0d, expiry near the ack", timer);
+    reg_write(A_REPLAY_TIMER, 32'(timer));
+    send_one(1'b0);
+    wait_cycles(100);
+    to_far_dead <= 8'hFF;
+    seen = dut_rewinds_seen;
+    send_one(1'b0);
+    sent = dut_new_cycle;
+    to_far_dead <= 8'h00;
+    wait_until_rewind(seen, 600, 0);
+    check(dut_rewinds_seen > seen && dut_rewind_cycle - sent <= timer + 24,
+          dut_rewinds_seen == seen ? $sformatf("%s: lost flit not replayed in 600 cycles", what)
+          : $sformatf("%s: lost flit replayed %0d cycles after it was sent", what, dut_rewind_cycle - sent));
+    reg_write(A_REPLAY_TIMER, 32'h0);
+    wait_cycles(100);
+    check(dut_seq_next == dut_oldest_est, $sformatf("%s: all acknowledged", what));
+  endtask
+
+  task automatic test_timer_hold();
+    int first;
+    int clean_at;
+    int done_at;
+
+    // timer 1 with 30% of the flits damaged
+    dut_tx_mode = 0;
+    far_tx_mode = 0;
+    wait_cycles(200);
+    reg_write(A_REPLAY_TIMER, 32'd1);
+    first = sw_dut_next;
+    to_far_ppm  = 300_000;
+    dut_tx_mode = 1;
+    clean_at    = now;
+    while (sw_dut_next < first + 40 && now - clean_at < 2000)
+      tick();
+    dut_tx_mode = 0;
+    wait_cycles(100);
+    to_far_ppm = 0;
+    clean_at   = now;
+    while (to_far_board.expect_id < sw_dut_next && now - clean_at < 3000)
+      tick();
+    done_at = now;
+    check(sw_dut_next == first + 40 && to_far_board.expect_id >= sw_dut_next,
+          $sformatf("REPLAY_TIMER 1: %0d of 40 flits delivered %0d cycles after the channel came clean",
+                    to_far_board.expect_id - first, done_at - clean_at));
+    wait_cycles(100);
+    reg_write(A_REPLAY_TIMER, 32'd512);
+    wait_cycles(100);
+
+    for (int timer = 30; timer <= 48; timer += 2)
+      expiry_meets_ack(timer);
+    hold_round(8, 1);
+    hold_round(8, 3);
+    set_dead(8'hFC, 8'h00);
+    wait_cycles(500);
+    hold_round(2, 1);
+    hold_round(2, 4);
+    hold_round(2, 24);
+    set_dead(8'h00, 8'h00);
+    reg_write(A_REPLAY_TIMER, 32'd512);
+    wait_cycles(500);
+    drain(2000);
+    close_boards();
+  endtask
+
+  // ------------------------------------------------- replay timer limit --
+  // One flit unacknowledged while the far end's acks are held, then the
+  // limit is lowered below the count.
+  task automatic limit_round(input int timer, input int age, input bit by_reset, input int value);
+    int    seen;
+    int    from;
+    string what;
+
+    what = by_reset ? $sformatf("REPLAY_TIMER %0d, flit %0d cycles old, axi_rst_n", timer, age)
+                    : $sformatf("REPLAY_TIMER %0d, flit %0d cycles old, written to %0d", timer, age, value);
+    reg_write(A_REPLAY_TIMER, 32'(timer));
+    to_dut_ack_hold <= 1'b1;
+    wait_cycles(40);
+    seen = dut_rewinds_seen;
+    send_one(1'b0);
+    while (now < dut_new_cycle + age)
+      tick();
+    check(dut_rewinds_seen == seen && dut_seq_next != dut_oldest_est,
+          $sformatf("%s: no replay before the change", what));
+    if (by_reset) begin
+      axi_rst_n <= 1'b0;
+      from = now;
+      wait_cycles(8);
+      axi_rst_n <= 1'b1;
+    end else begin
+      reg_write(A_REPLAY_TIMER, 32'(value));
+      from = check_effect_cycle;
+    end
+    wait_until_rewind(seen, 2000, 0);
+    check(dut_rewinds_seen > seen && dut_rewind_cycle - from <= 24,
+          dut_rewinds_seen == seen ? $sformatf("%s: no replay within 2000 cycles", what)
+          : $sformatf("%s: replay at the pins %0d cycles later", what, dut_rewind_cycle - from));
+    // The timer stops before the acks flow again, so that no replay can
+    // start just before the ack arrives.
+    reg_write(A_REPLAY_TIMER, 32'h0);
+    wait_cycles(40);
+    to_dut_ack_hold <= 1'b0;
+    wait_cycles(100);
+    check(dut_seq_next == dut_oldest_est, $sformatf("%s: acknowledged once the acks flow", what));
+    reg_write(A_REPLAY_TIMER, 32'd512);
+  endtask
+
+  task automatic test_timer_limit();
+    dut_tx_mode = 0;
+    far_tx_mode = 0;
+    wait_cycles(200);
+    limit_round(512, 162, 1'b0, 50);
+    limit_round(0, 600, 1'b0, 100);
+    limit_round(900, 600, 1'b1, 0);
+    limit_round(0, 600, 1'b1, 0);
+    dut_tx_mode = 1;
+    far_tx_mode = 1;
+    wait_cycles(300);
+    drain(2000);
+    close_boards();
+  endtask
+
+  // -------------------------------------------------- init flit credit --
+  // An init flit with seen = 1 in UP carries credit 0. Its credit field
+  // must not move the DUT's far_credits, so a DUT that has spent every far
+  // end credit sends nothing more when it arrives.
+  task automatic test_init_credit();
+    int news;
+    int quiet;
+    int protocol;
+
+    dut_tx_mode = 0;
+    far_tx_mode = 0;
+    reg_write(A_LANE_DISABLE, 32'h00);
+    wait_cycles(600);
+    check(last_far_tx_mask == 8'hFF, $sformatf("LANE_DISABLE 00: far end sends on lanes %02h", last_far_tx_mask));
+    for (int i = 0; i < 8 && far_credit_seen == '0; i++)
+      send_one(1'b0);
+    check(far_credit_seen != '0, $sformatf("far end's credit field %0d", far_credit_seen));
+
+    far_rx_stall <= 1'b1;
+    dut_tx_mode = 1;
+    news  = dut_new_flits;
+    quiet = 0;
+    for (int i = 0; i < 2000 && quiet < 60; i++) begin
+      tick();
+      quiet = dut_new_flits == news ? quiet + 1 : 0;
+      news  = dut_new_flits;
+    end
+    protocol = far_protocol;
+    to_dut_forged = make_flit(control_payload(1'b1, 1'b1, 1'b0, 8'hFF, 8'hFF, 8'hFF), 6'd0, REF_CONTROL,
+                              12'd0, 12'hFFF);
+    to_dut_forge <= 1'b1;
+    tick();
+    to_dut_forge <= 1'b0;
+    wait_cycles(200);
+    check(quiet >= 60 && dut_new_flits == news && far_protocol == protocol,
+          $sformatf("init flit with credit 0 in UP after credit field %0d: %0d new flits, %0d far end protocol errors",
+                    far_credit_seen, dut_new_flits - news, far_protocol - protocol));
+    far_rx_stall <= 1'b0;
+    wait_cycles(300);
+    drain(2000);
+    close_boards();
+  endtask
+
+  // -------------------------------------------- discard across seq 4095 --
+  // The DUT streams while the far end's acks are held, so that the window
+  // spans seq 4095 when the far end restarts. The init flit's ack 4095
+  // must not acknowledge part of it.
+  task automatic test_wrapped_discard();
+    logic [11:0] oldest;
+    logic [11:0] next;
+    int          window;
+    int          discard_base;
+    int          start;
+
+    dut_tx_mode = 0;
+    far_tx_mode = 0;
+    reg_write(A_LANE_DISABLE, 32'h00);
+    wait_cycles(600);
+    check(last_far_tx_mask == 8'hFF, $sformatf("LANE_DISABLE 00: far end sends on lanes %02h", last_far_tx_mask));
+    reg_write(A_INIT_DISCARDED, 32'h0);
+    discard_base = discard_expect;
+
+    dut_tx_mode = 1;
+    start = now;
+    while (!(dut_oldest_est >= 12'd4040 && dut_oldest_est < 12'd4056) && now - start < 8000)
+      tick();
+    to_dut_ack_hold <= 1'b1;
+    while (!(dut_seq_next >= 12'd30 && dut_seq_next < 12'd2048) && now - start < 8000)
+      tick();
+    dut_tx_mode = 0;
+    wait_cycles(20);
+    oldest = dut_oldest_est;
+    next   = dut_seq_next;
+    window = seq_diff(next, oldest);
+    check(oldest > next && window >= 40 && window <= 128,
+          $sformatf("unacknowledged window from seq %0d to %0d spans seq 4095", oldest, next - 12'd1));
+
+    far_rst_n <= 1'b0;
+    if (sw_far_next > to_dut_board.loss_upto)
+      to_dut_board.loss_upto = sw_far_next;
+    wait_cycles(12);
+    far_rst_n <= 1'b1;
+    wait_dut_link(REF_INIT, 200, "DUT restarts with the far end");
+    wait_cycles(100);
+    to_dut_ack_hold <= 1'b0;
+    wait_dut_link(REF_UP, 2000, "DUT up after the far end's restart");
+    check(discard_expect - discard_base == window,
+          $sformatf("bench counts %0d discarded flits for the window of %0d", discard_expect - discard_base, window));
+    expect_counter(A_INIT_DISCARDED, window, "INIT_DISCARDED for a window across seq 4095");
+    dut_tx_mode = 1;
+    far_tx_mode = 1;
+    wait_cycles(300);
+    drain(2000);
+    close_boards();
+    expect_counter(A_INIT_DISCARDED, discard_expect - discard_base, "INIT_DISCARDED after the traffic");
+  endtask
+
+  // --------------------------------------------------------- lane edges --
+  // pcs_lane_ok masks the words of its own cycle. The channel drops or
+  // raises the lane at the DUT's pins in the cycle of a chosen flit.
+  task automatic lane_fall(input int lane);
+    logic [31:0] crc_before;
+    logic [31:0] crc_after;
+    int          naks;
+    int          bad;
+    string       what;
+
+    what = $sformatf("lane %0d falls under a garbled word", lane);
+    reg_read(A_CRC_ERRORS, crc_before);
+    naks = dut_naks_sent;
+    bad  = rx_bad;
+    to_dut_fall_lanes <= 8'(1 << lane);
+    to_dut_fall_kinds <= 4'b0001;
+    to_dut_garble     <= 1'b1;
+    to_dut_fall       <= 1'b1;
+    tick();
+    to_dut_fall       <= 1'b0;
+    wait_cycles(4);
+    check(to_dut_down == 8'(1 << lane), $sformatf("%s: pcs_lane_ok %02h", what, dut_pcs_lane_ok));
+    dut_lane_ok[lane] <= 1'b0;
+    tick();
+    to_dut_rise_kinds <= 4'b0000;
+    to_dut_rise       <= 1'b1;
+    tick();
+    to_dut_rise       <= 1'b0;
+    wait_cycles(500);
+    reg_read(A_CRC_ERRORS, crc_after);
+    check(crc_after == crc_before && dut_naks_sent == naks && rx_bad == bad,
+          $sformatf("%s: CRC_ERRORS %0d to %0d, %0d NAKs", what, crc_before, crc_after, dut_naks_sent - naks));
+    check(last_far_tx_mask == ordinary_mask(~8'(1 << lane)),
+          $sformatf("%s: far end sends on lanes %02h", what, last_far_tx_mask));
+    dut_lane_ok[lane] <= 1'b1;
+    wait_cycles(500);
+    check(last_far_tx_mask == 8'hFF, $sformatf("lane %0d back: far end on lanes %02h", lane, last_far_tx_mask));
+  endtask
+
+  task automatic lane_rise(input int lane);
+    logic [31:0] crc_before;
+    logic [31:0] crc_after;
+    int          naks;
+    int          count;
+    int          framed;
+    int          fall_at;
+    int          rise_at;
+    int          start;
+    string       what;
+
+    what = $sformatf("lane %0d rises with a data flit", lane);
+    reg_read(A_CRC_ERRORS, crc_before);
+    naks   = dut_naks_sent;
+    count  = to_dut_board.count;
+    framed = far_frame_next;
+    far_tx_at   = now + 4;
+    far_tx_mode = 4;
+    start = now;
+    while (far_frame_next == framed && now - start < 40)
+      tick();
+    to_dut_fall_lanes <= 8'(1 << lane);
+    to_dut_fall_kinds <= 4'b0001;
+    to_dut_garble     <= 1'b0;
+    to_dut_rise_kinds <= 4'b0010;
+    to_dut_fall       <= 1'b1;
+    to_dut_rise       <= 1'b1;
+    tick();
+    to_dut_fall <= 1'b0;
+    to_dut_rise <= 1'b0;
+    while (to_dut_down == '0 && now - start < 80)
+      tick();
+    fall_at = now;
+    while (to_dut_down != '0 && now - start < 120)
+      tick();
+    rise_at = now;
+    while (to_dut_board.count == count && now - start < 600)
+      tick();
+    far_tx_mode = 0;
+    check(rise_at - fall_at >= 2 && to_dut_board.count == count + 1 && sw_dut_rx_cycle - rise_at <= 16,
+          $sformatf("%s: lane down for %0d cycles, flit delivered %0d cycles after the lane rose",
+                    what, rise_at - fall_at, sw_dut_rx_cycle - rise_at));
+    wait_cycles(500);
+    reg_read(A_CRC_ERRORS, crc_after);
+    check(crc_after == crc_before && dut_naks_sent == naks,
+          $sformatf("%s: CRC_ERRORS %0d to %0d, %0d NAKs", what, crc_before, crc_after, dut_naks_sent - naks));
+  endtask
+
+  task automatic test_lane_edges();
+    tally_t base;
+
+    dut_tx_mode = 0;
+    far_tx_mode = 0;
+    wait_cycles(200);
+    base = tally_now();
+    clear_counters();
+    lane_fall(5);
+    lane_fall(0);
+    lane_rise(6);
+    lane_rise(1);
+    dut_tx_mode = 1;
+    far_tx_mode = 1;
+    wait_cycles(300);
+    drain(2000);
+    close_boards();
+    check_counters(base, 0, -1);
+  endtask
+
+  // --------------------------------------------- second far end restart --
+  // The far end answers the DUT's INIT with seen = 1 while the DUT's
+  // receive buffer holds flits, and is then reset again. Its seen = 0 of
+  // the new episode must withdraw the old seen = 1, so that the DUT waits
+  // for the new episode. The buffer drains F cycles before the far end's
+  // guard ends, when a DUT that kept the old seen = 1 would go UP on it.
+  task automatic restart_both(input int delay);
+    assert_dut_reset();
+    far_rst_n <= 1'b0;
+    if (sw_far_next > to_dut_board.loss_upto)
+      to_dut_board.loss_upto = sw_far_next;
+    dut_tx_mode  = 0;
+    far_tx_mode  = 0;
+    dut_rx_stall <= 1'b0;
+    far_rx_stall <= 1'b0;
+    to_far_delay = delay;
+    to_dut_delay = delay;
+    wait_cycles(64);
+    release_dut_reset();
+    far_rst_n <= 1'b1;
+    wait_dut_link(REF_UP, 2000, $sformatf("flight %0d: link up", delay));
+    wait_far_link(REF_UP, 200, $sformatf("flight %0d: far end up", delay));
+  endtask
+
+  task automatic second_restart(input int delay);
+    logic [31:0] data;
+    int          accepts;
+    int          count;
+    int          held;
+    int          episodes;
+    int          to_far_lost;
+    int          to_dut_lost;
+    int          seen;
+    int          second;
+    int          start;
+    int          up_at;
+    int          undelivered;
+    string       what;
+
+    what = $sformatf("flight %0d", delay);
+    restart_both(delay);
+    dut_tx_mode = 1;
+    far_tx_mode = 1;
+    wait_cycles(300);
+    dut_tx_mode = 0;
+    far_tx_mode = 0;
+    wait_cycles(100);
+
+    // flits held in the DUT's receive buffer
+    dut_rx_stall <= 1'b1;
+    wait_cycles(20);
+    accepts = predicted_accepts;
+    count   = to_dut_board.count;
+    far_tx_mode = 1;
+    wait_cycles(60);
+    far_tx_mode = 0;
+    wait_cycles(100);
+    held = predicted_accepts - accepts - (to_dut_board.count - count);
+    check(held >= 8 && seq_diff(dut_seq_next, dut_oldest_est) == 0,
+          $sformatf("%s: %0d flits in the DUT's receive buffer, nothing unacknowledged", what, held));
+
+    // first far end reset, answered with seen = 1
+    episodes    = dut_init_episodes;
+    to_far_lost = to_far_board.lost;
+    to_dut_lost = to_dut_board.lost;
+    discard_ids.delete();
+    seen = rx_seen_inits;
+    far_rst_n <= 1'b0;
+    if (sw_far_next > to_dut_board.loss_upto)
+      to_dut_board.loss_upto = sw_far_next;
+    wait_cycles(12);
+    far_rst_n <= 1'b1;
+    start = now;
+    while (!dut_in_init && now - start < 200)
+      tick();
+    dut_tx_mode = 1;
+    while (rx_seen_inits == seen && now - start < 1500)
+      tick();
+    wait_cycles(20);
+    reg_read(A_STATUS, data);
+    check(rx_seen_inits > seen && data[1:0] == REF_INIT && predicted_accepts - accepts - (to_dut_board.count - count) >= 8,
+          $sformatf("%s: far end's seen = 1 reached the DUT in INIT with flits in its buffer", what));
+
+    // second far end reset
+    far_rst_n <= 1'b0;
+    wait_cycles(12);
+    far_rst_n <= 1'b1;
+    second = now;
+    while (now < second + REF_GUARD_CYCLES - delay - held)
+      tick();
+    dut_rx_stall <= 1'b0;
+    start = now;
+    while (dut_in_init && now - start < 2000)
+      tick();
+    wait_cycles(2);
+    up_at = dut_up_cycle;
+    wait_dut_link(REF_UP, 2000, $sformatf("%s: DUT up after the second reset", what));
+    check(up_at - second >= REF_GUARD_CYCLES + delay,
+          $sformatf("%s: DUT's first flit of UP %0d cycles after the far end's second reset", what,
+                    up_at - second));
+    far_tx_mode = 1;
+    wait_cycles(300);
+    drain(3000);
+    close_boards();
+
+    check(dut_init_episodes == episodes + 1,
+          $sformatf("%s: one DUT init exchange for both far end resets (%0d seen)", what, dut_init_episodes - episodes));
+    check(to_far_board.lost == to_far_lost && to_dut_board.lost == to_dut_lost,
+          $sformatf("%s: nothing lost, %0d flits to the far end and %0d to the DUT", what,
+                    to_far_board.lost - to_far_lost, to_dut_board.lost - to_dut_lost));
+    undelivered = 0;
+    foreach (discard_ids[k])
+      if (!far_got.exists(discard_ids[k]))
+        undelivered++;
+    check(undelivered == discard_ids.size(),
+          $sformatf("%s: INIT_DISCARDED counts %0d flits, %0d of them never delivered", what,
+                    discard_ids.size(), undelivered));
+    expect_counter(A_INIT_DISCARDED, discard_expect, "INIT_DISCARDED");
+  endtask
+
+  task automatic test_second_restart();
+    second_restart(10);
+    second_restart(12);
+    second_restart(24);
+    second_restart(40);
+  endtask
+
   // ================================================================= main ==
   initial begin
     wait (cycle > 2);
     case (test_name)
       "workload":     watchdog_cycles = 12000;
-      "crc":          watchdog_cycles = 16000;
+      "crc":          watchdog_cycles = 36000;
       "degrade":      watchdog_cycles = 14000;
-      "deadlane":     watchdog_cycles = 8000;
+      "deadlane":     watchdog_cycles = 14000;
       "linkdown":     watchdog_cycles = 16000;
-      "resets":       watchdog_cycles = 16000;
+      "resets":       watchdog_cycles = 30000;
       "lateinit":     watchdog_cycles = 12000;
       "minreset":     watchdog_cycles = 16000;
-      "counters":     watchdog_cycles = 12000;
-      "axi":          watchdog_cycles = 12000;
+      "counters":     watchdog_cycles = 20000;
+      "axi":          watchdog_cycles = 20000;
       "backpressure": watchdog_cycles = 16000;
       default: ;
     endcase
@@ -2662,15 +3306,32 @@ module braeburn_llr_tb;
     end
     case (test_name)
       "workload":     test_workload();
-      "crc":          test_crc();
+      "crc": begin
+        test_crc();
+        test_nak_wait();
+        test_timer_hold();
+      end
       "degrade":      test_degrade();
-      "deadlane":     test_deadlane();
+      "deadlane": begin
+        test_deadlane();
+        test_lane_edges();
+      end
       "linkdown":     test_linkdown();
-      "resets":       test_resets();
+      "resets": begin
+        test_resets();
+        test_second_restart();
+      end
       "lateinit":     test_lateinit();
       "minreset":     test_minreset();
-      "counters":     test_counters();
-      "axi":          test_axi();
+      "counters": begin
+        test_counters();
+        test_wrapped_discard();
+        test_init_credit();
+      end
+      "axi": begin
+        test_axi();
+        test_timer_limit();
+      end
       "backpressure": test_backpressure();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

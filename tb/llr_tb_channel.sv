@@ -28,6 +28,19 @@ module llr_tb_channel
   input  logic         gap_request,
   input  logic         cut_request,
 
+  // faults on whole eight-lane flits at the receiver side
+  input  logic         copy_request,
+  input  logic         fall_request,
+  input  logic [7:0]   fall_lanes,
+  input  logic [3:0]   fall_kinds,
+  input  logic         fall_garble,
+  input  logic         rise_request,
+  input  logic [3:0]   rise_kinds,
+  input  logic         ack_hold,
+  input  logic         forge_request,
+  input  flit_t        forge_flit,
+  output logic [7:0]   lanes_down,
+
   // corrupted flits that reach the receiver, by kind
   output int           corrupted_idle,
   output int           corrupted_data,
@@ -45,6 +58,13 @@ module llr_tb_channel
   int           gaps_due  = 0;
   int           gaps_made = 0;
   int           cuts_due  = 0;
+  bit           copy_due  = 0;
+  bit           fall_due  = 0;
+  bit           rise_due  = 0;
+  bit           forge_due = 0;
+  logic [7:0]   down      = '0;
+  bit           held      = 0;
+  logic [11:0]  held_ack  = '0;
 
   // flit tracking at the sender side
   int           words_left = 0;
@@ -65,6 +85,7 @@ module llr_tb_channel
     out_data  = '0;
     out_valid = '0;
     out_start = '0;
+    lanes_down = '0;
   end
 
   function void count_corrupted(logic [1:0] kind);
@@ -99,6 +120,8 @@ module llr_tb_channel
     int           bit_pos;
     int           read_ptr;
     bit           last_word;
+    bit           copy_now;
+    flit_t        whole;
 
     data = in_data;
 
@@ -147,13 +170,72 @@ module llr_tb_channel
     // one cycle later.
     if (gap_request)
       gaps_due++;
+    if (copy_request)
+      copy_due = 1;
+    if (fall_request)
+      fall_due = 1;
+    if (forge_request)
+      forge_due = 1;
+    if (!ack_hold)
+      held = 0;
+
+    // Lanes come back with the flit of a kind in rise_kinds, or at once
+    // when rise_kinds is empty.
+    if (rise_request && rise_kinds == '0)
+      down = '0;
+    else if (rise_request)
+      rise_due = 1;
     read_ptr = (write_ptr - delay - gaps_made + 1 + 2 * SPAN) % SPAN;
+    copy_now = 0;
+
+    // At eight lanes one word cycle holds the whole flit, slot l on lane l
+    begin
+      bit is_whole;
+      whole    = line_data[read_ptr];
+      is_whole = line_valid[read_ptr] == 8'hFF && line_start[read_ptr] == 8'hFF;
+      kind     = kind_of(whole);
+
+      // A copy with a bad CRC takes the place of a gap
+      if (gaps_due == 0 && copy_due && is_whole && kind == REF_DATA) begin
+        copy_due = 0;
+        copy_now = 1;
+        gaps_due++;
+        count_corrupted(kind);
+      end else if (gaps_due == 0 && is_whole) begin
+        if (forge_due && kind == REF_IDLE) begin
+          forge_due = 0;
+          line_data[read_ptr] = forge_flit;
+          whole = forge_flit;
+        end
+        if (ack_hold && !is_init(whole) && crc_ok(whole)) begin
+          if (!held) begin
+            held     = 1;
+            held_ack = ack_of(whole);
+          end
+          whole[479:468] = held_ack;
+          line_data[read_ptr] = seal(whole);
+        end
+        if (fall_due && fall_kinds[kind]) begin
+          fall_due = 0;
+          down     = down | fall_lanes;
+          if (fall_garble)
+            for (int l = 0; l < 8; l++)
+              if (fall_lanes[l])
+                line_data[read_ptr][64*l +: 64] = ~line_data[read_ptr][64*l +: 64];
+        end else if (rise_due && down != '0 && rise_kinds[kind]) begin
+          rise_due = 0;
+          down     = '0;
+        end
+      end
+    end
+    lanes_down <= down;
+
     if (gaps_due > 0) begin
       gaps_due--;
       gaps_made++;
-      out_data  <= '0;
-      out_valid <= '0;
-      out_start <= '0;
+      out_data  <= copy_now ? whole ^ (512'd1 << 511) : '0;
+      out_valid <= copy_now ? 8'hFF : '0;
+      out_start <= copy_now ? 8'hFF : '0;
     end else begin
       logic [7:0] lost;
       lost = dead;
