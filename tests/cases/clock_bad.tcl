@@ -13,7 +13,7 @@ set fault $::env(CASE_FAULT)
 
 if {$fault eq "cut"} {
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
             [$inst findITerm CLK] disconnect
             puts "clock_bad: [$inst getName]/CLK disconnected"
             break

@@ -9,8 +9,9 @@
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
 
+# Spare cells are dont_touch, so the first other inverter is taken.
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "INVx1_ASAP7_75t_R"} {
+    if {[[$inst getMaster] getName] eq "INVx1_ASAP7_75t_R" && ![$inst isDoNotTouch]} {
         [$inst findITerm VDD] disconnect
         break
     }
