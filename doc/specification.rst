@@ -533,9 +533,11 @@ separate capture mode.
 9. Physical plan
 ================
 
-The outline is a 2:1 rectangle with its long edge to the south, toward
-the PCS, sized for 56% utilization of cells and macros over the core.
-The transmit datapath takes the west part and the receive datapath the
+The die is a 2:1 rectangle with its long edge to the south, toward the
+PCS. The core is set in from it by seven rows (1.89 um) on every side and
+sized for 56% utilization of cells and macros over the core. A core of
+height h is therefore 2h + 3.78 um wide, which at the block's area is an
+aspect ratio of 0.4920. The transmit datapath takes the west part and the receive datapath the
 east part, and both cross the short dimension from the lane pins in the
 south to the flit-link pins in the north. The derivation of the sizes and
 the measured figures are in the run records.
@@ -719,37 +721,61 @@ The retry, credit, init and width-change rules are checked by two Murphi
 models, run by ``make model`` outside CI. ``llr_link`` is a message model
 of two ends with a lossy, in-order channel each way, at two credits, a
 sequence space of four and a replay buffer of four, with one reset or lane
-event. ``llr_tx_pipe`` models the framer and the replay read pipeline cycle
-by cycle at six credits. Each model has rule options that select the rules
-of sections 3 and 4 as they stand. ``make model-original`` switches them
-off, which gives the earlier rules and their counterexamples.
+event. It runs a second time as ``llr_link_restart``, with one flit of
+channel depth, a data flit from end 1 before the first disruption, and up
+to two resets of end 1. ``llr_tx_pipe`` models the framer and the replay
+read pipeline cycle by cycle at six credits. Each model has rule options
+that select the rules of sections 3 and 4 as they stand. ``make
+model-original`` switches them off, which gives the earlier rules and
+their counterexamples.
 
-.. table:: Model results
+.. table:: Model results, 4 threads
 
-   ==============  ==============================  ===============================
-   Model           Earlier rules                   Rules of sections 3 and 4
-   ==============  ==============================  ===============================
-   llr_link        credit conservation fails       passes, 3,742,255 states in
-                   after 15,592 states             173 s
-   llr_tx_pipe     a new flit overtakes a replay   passes, 62,424 states in 23 s
-                   after 71 states
-   ==============  ==============================  ===============================
+   ================  ==============================  ===============================
+   Model             Earlier rules                   Rules of sections 3 and 4
+   ================  ==============================  ===============================
+   llr_link          credit conservation fails       passes, 2,682,215 states in
+                     after some 7,000 states         86 s
+   llr_link_restart  credit conservation fails       passes, 2,274,299 states in
+                     after some 4,000 states         73 s
+   llr_tx_pipe       a new flit overtakes a replay   passes, 62,424 states in 19 s
+                     after some 200 states
+   ================  ==============================  ===============================
 
 The pipeline counterexample ends a replay when the pointer reaches
 ``next_seq`` while its last read is still in flight, so a new flit is
 issued ahead of it. The rule in section 4.3 now ends the replay at the
 framer and holds untaken read data, which the RTL does.
 
-The message counterexample had end B UP, and an init flit with ``seen`` =
-1 from the INIT episode that just ended still in flight when end A was
-reset. A entered INIT, received that flit, and went UP at once with
-cleared state, while B kept its sequence and credit state. The reset
+The first message counterexample had end B UP, and an init flit with
+``seen`` = 1 from the INIT episode that just ended still in flight when
+end A was reset. A entered INIT, received that flit, and went UP at once
+with cleared state, while B kept its sequence and credit state. The reset
 guard of section 3.2 drops every received control flit at a reset end
 for longer than the link's round trip, so that no flit from before the
 reset can complete its INIT. The RTL implements it with a guard of 512
-cycles, and ``make model`` runs the message model with it.
+cycles.
 
-The models are small. The message model carries data in one direction
-only, one disruption a run (two resets were checked once outside make),
-credits of 2 in units of 2, and nondeterministic timers. The pipeline
-model leaves out CRC stage B, the lane crossbar and real credit counts.
+The second needs two resets of one end. End 0 held end 1's data flit in
+its receive buffer when end 1 was reset, so it entered INIT and sent
+``seen`` = 0 until the buffer drained. End 1 answered with ``seen`` = 1
+and was reset again. End 0 kept that ``seen`` = 1 through the new
+``seen`` = 0, went UP on it once its buffer drained, and sent seq 0. It
+then received the new episode's ``seen`` = 0, cleared its state and
+counted seq 0 as discarded, while end 1 went UP on end 0's earlier init
+flits and accepted seq 0. End 0's next seq 0 was dropped as a duplicate.
+With the rule of section 3.2, a ``seen`` = 0 in INIT withdraws the
+earlier ``seen`` = 1. With only this rule option off, ``llr_link_restart``
+fails in the same way after about a million states, and ``llr_link``,
+with one reset, passes.
+
+The models are small. The message model carries the marked stream in one
+direction only, credits of 2 in units of 2, and nondeterministic timers.
+It stands for the 512-cycle reset guard with markers that are never lost,
+and ends the guard only once the far end has received an intact flit of
+the new episode. The RTL's guard ends after 512 cycles whatever has
+arrived, so if every flit of the new episode is lost for that long, the
+far end can still go UP on the previous episode. The pipeline model
+leaves out CRC stage B, the lane crossbar and real credit counts. Neither
+model ends a running replay on a rewind with nothing unacknowledged, as
+section 4.3 does.

@@ -19,19 +19,27 @@ const
   REPLAY_DEPTH : 2 * CREDITS;
   CHAN_DEPTH   : 2;
 
--- two more slots per channel hold the reset guard markers
-  CHAN_SLOTS   : CHAN_DEPTH + 2;
-
 -- ------------------------------------------------------------ disruptions --
--- Each reset, lane failure and link-down timeout spends one event. Losses
--- and damage on the channels are unbounded. The width change is the one
--- that follows a lane failure, when the report narrows the mask.
+-- Each reset, lane failure and link-down timeout spends one event. Further
+-- resets of either end, up to MAX_RESETS in all, spend none. Losses and
+-- damage on the channels are unbounded. The width change is the one that
+-- follows a lane failure, when the report narrows the mask.
 
   MAX_EVENTS   : 1;
   MAX_RESETS   : 1;
 
--- Ends whose switch offers data. End 0 carries the marked stream.
-  DATA_ENDS    : 1;
+-- one more slot per channel for each reset holds its guard marker
+  CHAN_SLOTS   : CHAN_DEPTH + MAX_RESETS;
+
+-- End 0 carries the marked stream and offers data throughout. End 1 offers
+-- RETURN_FLITS data flits before the first disruption, so that the receive
+-- buffer of end 0 can hold a flit while end 1 restarts. A run in which end
+-- 1 sends data is then disrupted by resets of end 1 only, which keeps the
+-- state space within the run limits. make model runs the model a second
+-- time as llr_link_restart, with RETURN_FLITS 1, MAX_RESETS 2 and
+-- CHAN_DEPTH 1.
+
+  RETURN_FLITS : 0;
 
 -- ------------------------------------------------------------ rule options --
 -- RESET_GUARD is the reset guard of the specification. After its own reset
@@ -39,11 +47,23 @@ const
 -- trip. Set false, it gives the earlier rule and its counterexample
 -- (make model-original).
 -- The model stands for the timer with two markers that are never lost. The
--- reset end sends RESTART ahead of its first flit after the reset, the far
--- end answers it with RESUME in its own stream and is otherwise unaffected,
--- and the guard lasts until every RESTART has been answered.
+-- reset end sends RESTART ahead of its first flit after the reset. The far
+-- end answers with RESUME in its own stream once it has received an intact
+-- flit sent after the RESTART, and is otherwise unaffected. The guard lasts
+-- until every RESTART has been answered.
+-- The guard timer ends after 512 cycles whatever has arrived, so the model
+-- assumes that at least one flit of the new episode crosses intact within
+-- that time. If they are all lost, the far end can still go UP on the
+-- previous episode, and its flits then complete the new one.
+--
+-- RESTART_WITHDRAWS_READY: in INIT, an intact init flit with seen = 0 from
+-- outside the guard cancels an earlier seen = 1 or non-init flit, because
+-- the far end has restarted again. Set false, it gives the earlier rule, in
+-- which an end waiting for its receive buffer to drain goes UP on the seen
+-- of the far end's previous episode.
 
-  RESET_GUARD  : true;
+  RESET_GUARD             : true;
+  RESTART_WITHDRAWS_READY : true;
 
 -- ---------------------------------------------------------------- types --
 
@@ -98,6 +118,7 @@ type
     rx_bad       : boolean;
     far_bad      : boolean;
     guard        : 0..MAX_RESETS;
+    answers_due  : 0..MAX_RESETS;
   end;
 
   -- Red and blue payloads of the stream sent by end 0. Blue is the next new
@@ -118,6 +139,7 @@ var
   lane_failed : boolean;
   events_left : 0..MAX_EVENTS;
   resets_left : 0..MAX_RESETS;
+  return_left : 0..RETURN_FLITS;
 
 -- ------------------------------------------------------------ arithmetic --
 
@@ -186,6 +208,11 @@ begin
 end;
 
 -- ------------------------------------------------------------ the stream --
+
+function return_sent(): boolean;
+begin
+  return return_left < RETURN_FLITS;
+end;
 
 procedure lose_colour(e: end_t; c: colour_t);
 begin
@@ -376,7 +403,10 @@ begin
     node[e].rx_buffer[node[e].rx_count] := f.colour;
     node[e].rx_count := node[e].rx_count + 1;
     node[e].expected := seq_add(node[e].expected, 1);
-    node[e].nak_allowed := true;
+    -- an accept counts for the NAK rule only once the NAK has gone out
+    if !node[e].nak_request then
+      node[e].nak_allowed := true;
+    end;
   elsif behind > DUP_WINDOW then
     request_nak(e);
   end;
@@ -400,9 +430,17 @@ end;
 procedure take_marker(e: end_t; f: flit_t);
 begin
   if f.kind = RESTART then
-    push_marker(e, RESUME);
+    node[e].answers_due := node[e].answers_due + 1;
   else
     node[e].guard := node[e].guard - 1;
+  end;
+end;
+
+procedure answer_restarts(e: end_t);
+begin
+  while node[e].answers_due > 0 do
+    push_marker(e, RESUME);
+    node[e].answers_due := node[e].answers_due - 1;
   end;
 end;
 
@@ -410,8 +448,12 @@ procedure receive_intact(e: end_t; f: flit_t);
 begin
   if f.kind = RESTART | f.kind = RESUME then
     take_marker(e, f);
+    return;
+  end;
 
-  elsif node[e].guard > 0 then
+  answer_restarts(e);
+
+  if node[e].guard > 0 then
     -- dropped during the reset guard
 
   elsif node[e].state = INIT then
@@ -420,6 +462,8 @@ begin
       node[e].got_init := true;
       if f.seen then
         node[e].got_far_seen := true;
+      elsif RESTART_WITHDRAWS_READY then
+        node[e].got_far_seen := false;
       end;
     elsif node[e].got_init then
       cover "INIT completed by a flit that is not an init flit" own_seen(e);
@@ -466,12 +510,14 @@ startstate "both ends leave reset"
   lane_failed := false;
   events_left := MAX_EVENTS;
   resets_left := MAX_RESETS;
+  return_left := RETURN_FLITS;
   for e: end_t do
-    chan[e].count    := 0;
-    node[e].rx_count := 0;
-    node[e].next_seq := 0;
-    node[e].oldest   := 0;
-    node[e].guard    := 0;
+    chan[e].count       := 0;
+    node[e].rx_count    := 0;
+    node[e].next_seq    := 0;
+    node[e].oldest      := 0;
+    node[e].guard       := 0;
+    node[e].answers_due := 0;
     reset_end(e);
   end;
   stream.marks     := 0;
@@ -552,8 +598,9 @@ ruleset e: end_t do
   ruleset c: colour_t do
     rule "send new data flit"
       node[e].state = UP & !node[e].nak_request & !node[e].replaying
-      & node[e].far_credits > 0 & chan[e].count < CHAN_DEPTH & e < DATA_ENDS
-      & ((c = WHITE & stream.marks != 1)
+      & node[e].far_credits > 0 & chan[e].count < CHAN_DEPTH
+      & (e = 0 | (return_left > 0 & events_left = MAX_EVENTS))
+      & ((c = WHITE & (e = 1 | stream.marks != 1))
          | (e = 0 & c = RED & stream.marks = 0)
          | (e = 0 & c = BLUE & stream.marks = 1))
     ==>
@@ -569,6 +616,9 @@ ruleset e: end_t do
       node[e].far_credits := node[e].far_credits - 1;
       if c != WHITE then
         stream.marks := stream.marks + 1;
+      end;
+      if e = 1 then
+        return_left := return_left - 1;
       end;
       send_ordinary(e, f);
     end;
@@ -643,7 +693,7 @@ ruleset e: end_t do
   end;
 
   rule "no intact flit for 4096 cycles"
-    node[e].state = UP & events_left > 0
+    node[e].state = UP & events_left > 0 & !return_sent()
   ==>
   begin
     events_left := events_left - 1;
@@ -651,11 +701,14 @@ ruleset e: end_t do
   end;
 
   rule "reset"
-    resets_left > 0 & events_left > 0
+    resets_left > 0 & (resets_left < MAX_RESETS | events_left > 0)
+    & (e = 1 | !return_sent())
   ==>
   begin
+    if resets_left = MAX_RESETS then
+      events_left := events_left - 1;
+    end;
     resets_left := resets_left - 1;
-    events_left := events_left - 1;
     reset_end(e);
     if RESET_GUARD then
       push_marker(e, RESTART);
@@ -666,7 +719,7 @@ ruleset e: end_t do
 end;
 
 rule "lane fails in both directions"
-  !lane_failed & events_left > 0
+  !lane_failed & events_left > 0 & !return_sent()
 ==>
 begin
   events_left := events_left - 1;

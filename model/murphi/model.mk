@@ -4,12 +4,17 @@
 
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD   ?= build/model
-MODEL_NAMES   := llr_link llr_tx_pipe
+MODEL_NAMES   := llr_link llr_link_restart llr_tx_pipe
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
 MODEL_KBYTES  ?= 8000000
 RUMUR         ?= rumur
 MODEL_CC      ?= cc
+
+# llr_link_restart is llr_link with a second reset and a data flit from end
+# 1, on channels that hold one flit each way. Both together exceed the run
+# limits at the full sizes.
+RESTART_SIZES := s/^\(  CHAN_DEPTH   : \)2;/\11;/;s/^\(  MAX_RESETS   : \)1;/\12;/;s/^\(  RETURN_FLITS : \)0;/\11;/
 
 .PHONY: model model-original
 
@@ -24,11 +29,14 @@ define model_check
 	@status=0; \
 	for name in $(MODEL_NAMES); do \
 	  base=$(MODEL_BUILD)/$${name}$(1); \
-	  sed -e '$(2)' $(MODEL_DIR)/$$name.m > $$base.m \
+	  source=$$name; sizes=; \
+	  if [ $$name = llr_link_restart ]; then source=llr_link; sizes='$(RESTART_SIZES)'; fi; \
+	  sed -e "$$sizes" -e '$(2)' $(MODEL_DIR)/$$source.m > $$base.m \
+	  && { [ -z "$$sizes" ] || [ $$(grep -c -E '^  (CHAN_DEPTH   : 1|MAX_RESETS   : 2|RETURN_FLITS : 1);' $$base.m) -eq 3 ]; } \
 	  && $(RUMUR) --quiet --threads $(MODEL_THREADS) --output $$base.c $$base.m \
 	  && $(MODEL_CC) -O2 -mcx16 -o $$base $$base.c -lpthread; \
 	  if [ $$? -ne 0 ]; then \
-	    echo "MODEL $${name}$(1): FAIL (generation or compile)"; status=1; continue; \
+	    echo "MODEL $${name}$(1): FAIL (sizes, generation or compile)"; status=1; continue; \
 	  fi; \
 	  ( ulimit -v $(MODEL_KBYTES); timeout $(MODEL_SECONDS) $$base ) > $$base.log 2>&1; \
 	  rc=$$?; \
