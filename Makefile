@@ -72,7 +72,7 @@ signoff-run:
 # goes to the hand-off views.
 VT_DATABASES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan \
                 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place \
-                4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_4_split 5_4_balance 5_4_eco 5_4_trim 5_4_touch 5_route 6_1_fill 6_final
+                4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_4_split 5_4_balance 5_4_eco 5_4_trim 5_4_touch 5_4_sinks 5_route 6_1_fill 6_final
 VT_FILES     := $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v $(VT_DATABASES:%=$(FLOW_RESULTS)/%.odb) $(FLOW_RESULTS)/6_final.v
 VT_REPORT    := $(FLOW_VIEWS)/braeburn_llr_vt_mix.txt
 

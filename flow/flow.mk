@@ -63,7 +63,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: flow-platform synth floorplan place cts grt route eco trim final gds views final-picture layout-picture grt-picture place-report place-congestion flow-checks flow-selftest vt-selftest flow-ci flow-clean FORCE
+.PHONY: flow-platform synth floorplan place cts grt route eco trim sinks final gds views final-picture layout-picture grt-picture place-report place-congestion flow-checks flow-selftest vt-selftest flow-ci flow-clean FORCE
 FORCE:
 
 # ------------------------------------------------------------ platform --
@@ -265,7 +265,7 @@ TRIM_INPUTS = $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_DIR)/hold_trim.tcl $(FLOW_DIR)/
 $(FLOW_STAMPS)/trim.hash: $(FLOW_RESULTS)/5_4_eco.odb FORCE
 	$(call flow_stamp,$(TRIM_INPUTS),$(ECO_HOLD_MARGIN) $(TOUCH_HOLD_MARGIN) $(TOUCH_HOLD_CELL) $(ECO_FILL_CELLS) $(FLOW_THREADS))
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/trim.hash
+$(FLOW_RESULTS)/5_4_touch.odb: $(FLOW_STAMPS)/trim.hash
 	rm -f $@
 	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_eco.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_out.spef \
 	ECO_OUT=$(FLOW_RESULTS)/5_4_trim.odb $(ECO_OPENROAD) $(FLOW_DIR)/hold_trim.tcl > $(FLOW_LOGS)/5_4_trim.log 2>&1 \
@@ -274,18 +274,38 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/trim.hash
 	ECO_REPORT=$(FLOW_REPORTS)/5_4_trim_after.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_trim_check.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/5_4_trim_check.log; exit 1; }
 	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_HOLD_MARGIN=$(TOUCH_HOLD_MARGIN) ECO_HOLD_CELL=$(TOUCH_HOLD_CELL) \
-	ECO_ODB=$(FLOW_RESULTS)/5_4_trim.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_trim.spef ECO_OUT=$(FLOW_RESULTS)/5_4_touch.odb \
+	ECO_ODB=$(FLOW_RESULTS)/5_4_trim.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_trim.spef ECO_OUT=$@ \
 	$(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_LOGS)/5_4_touch.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/5_4_touch.log; exit 1; }
+	    || { tail -20 $(FLOW_LOGS)/5_4_touch.log; rm -f $@; exit 1; }
 	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_touch.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_touch.spef \
 	ECO_REPORT=$(FLOW_REPORTS)/5_4_touch_after.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_touch_check.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/5_4_touch_check.log; exit 1; }
+	    || { tail -20 $(FLOW_LOGS)/5_4_touch_check.log; rm -f $@; exit 1; }
+
+# ------------------------------------------------------- early sinks --
+# Registers that the tree hung on an upper clock net beside its leaf
+# buffers, and that arrive too early for the skew target, move to the
+# nearest late enough leaf of that net (eco_sinks.tcl).
+SINKS_INPUTS = $(FLOW_RESULTS)/5_4_touch.odb $(FLOW_DIR)/eco_sinks.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_IMPL_SDC) $(FLOW_SDC)
+
+$(FLOW_STAMPS)/sinks.hash: $(FLOW_RESULTS)/5_4_touch.odb FORCE
+	$(call flow_stamp,$(SINKS_INPUTS),$(ECO_BALANCE_SKEW_PS) $(ECO_BALANCE_GUARD_PS) $(ECO_FILL_CELLS) $(FLOW_THREADS))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/sinks.hash
+	rm -f $@
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_touch.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_touch.spef \
+	ECO_OUT=$(FLOW_RESULTS)/5_4_sinks.odb $(ECO_OPENROAD) $(FLOW_DIR)/eco_sinks.tcl > $(FLOW_LOGS)/5_4_sinks.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_sinks.log; exit 1; }
+	grep 'FLW-104[134]' $(FLOW_LOGS)/5_4_sinks.log
+	cd $(FLOW_BUILD) && $(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/5_4_sinks.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_sinks.spef \
+	ECO_REPORT=$(FLOW_REPORTS)/5_4_sinks_after.txt $(ECO_OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_LOGS)/5_4_sinks_check.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_sinks_check.log; exit 1; }
 	$(PROJECT_DIR)/scripts/slvt_check $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_trim.odb $(FLOW_RESULTS)/5_4_touch.odb \
-	    > $(FLOW_REPORTS)/5_vt_mix.txt || { cat $(FLOW_REPORTS)/5_vt_mix.txt; exit 1; }
-	cp $(FLOW_RESULTS)/5_4_touch.odb $@
+	    $(FLOW_RESULTS)/5_4_sinks.odb > $(FLOW_REPORTS)/5_vt_mix.txt || { cat $(FLOW_REPORTS)/5_vt_mix.txt; exit 1; }
+	cp $(FLOW_RESULTS)/5_4_sinks.odb $@
 
 eco: $(FLOW_RESULTS)/5_4_eco.odb
-trim: $(FLOW_RESULTS)/5_route.odb
+trim: $(FLOW_RESULTS)/5_4_touch.odb
+sinks: $(FLOW_RESULTS)/5_route.odb
 
 # ------------------------------------------------------- final database --
 $(FLOW_STAMPS)/final.hash: $(FLOW_RESULTS)/5_route.odb FORCE
