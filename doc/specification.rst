@@ -570,7 +570,10 @@ second load.
 The routed tree is then timed at SS once more. Each clock net whose sinks
 all arrive more than the skew target less 5 ps before the latest sink
 gets one BUFx4 ahead of its driver, at the highest net of such a
-subtree, so that one buffer delays a whole gated branch.
+subtree, so that one buffer delays a whole gated branch. After the hold
+repair, a register that arrives that early on a net that also drives
+buffers is moved onto the nearest of those buffers whose output arrives
+later, which is a leaf of the same clock gate.
 
 The tree's target is a skew of at most 62.5 ps, half a tenth of the
 period, at SS and at FF, over every register and memory clock pin as the

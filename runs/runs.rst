@@ -58,6 +58,11 @@ Overflow is from the global route.
    pass-15     sign-off            +0.044    0.000     +0.000    0         0     8,255      2,508       51.6     release_1_2.rst
    pass-16     sign-off            +0.044    0.000     +0.000    0         0     8,255      2,508       51.6     release_1_2.rst
    eqv-1       ECO stages          --        --        --        --        0     --         2,508       --       release_1_2.rst
+   fp-1        floorplan           --        --        --        --        --    --         --          --       release_1_2_1.rst
+   pass-17     sign-off            +0.055    0.000     +0.003    0         0     8,247      2,566       79.5     release_1_2_1.rst
+   pass-18     hand-off views      --        --        --        0         --    --         --          --       release_1_2_1.rst
+   pass-19     sign-off            +0.055    0.000     +0.002    0         0     8,247      2,566       59.4     release_1_2_1.rst
+   pass-20     sign-off            +0.055    0.000     +0.002    0         0     8,247      2,566       59.4     release_1_2_1.rst
    ==========  ==================  ========  ========  ========  ========  ====  =========  ==========  =======  ====================
 
 Before the clock tree, slack is read at SS on placement parasitics with
@@ -85,14 +90,20 @@ its repair before it was stopped, and split-2's, bal-1's and bal-2's skew the ow
 clock report's on their extracted databases. eco-5's figures are its
 sign-off run's, on a database whose spare flops had open clock pins.
 
-``signoff.csv`` holds the figures of pass-15 (release 1.2), which
-pass-16 wrote again unchanged, as the sign-off command's ``--record``
-option writes them. pass-15's and pass-16's worst hold is +0.17 ps (in
-shift at FF), shown as +0.000.
+``signoff.csv`` holds the figures of pass-19 (release 1.2.1), as the
+sign-off command's ``--record`` option writes them. pass-15's and
+pass-16's worst hold is +0.17 ps (in shift at FF), shown as +0.000.
+pass-18 was stopped in its views stage, once its final database had
+given pass-17's checksum, so that its build could go on as pass-20.
+pass-19 and pass-20
+continued pass-17's and pass-18's builds at a later commit (release
+record, section 1).
 
 ``hold_classes_pass5.txt``, ``hold_classes_pass7.txt``,
 ``hold_classes_pass10.txt``, ``hold_classes_eco5.txt``,
-``hold_classes_pass13.txt`` and ``hold_classes_pass15.txt`` sort those
+``hold_classes_pass13.txt``, ``hold_classes_pass15.txt`` and
+``hold_classes_pass19.txt`` sort those
 runs' hold cells by the paths they serve and time each class at SS, TT
 and FF (``make hold-classes``). pass-15's table also gives the hold
-trim's reading of each port still over-repaired (its section 6).
+trim's reading of each port still over-repaired (its section 6), as
+does pass-19's.
