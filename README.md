@@ -84,7 +84,7 @@ Icarus Verilog, KLayout, the ASAP7 kit under `$PDK_ROOT` and the
 OpenROAD flow platform under `$FLOW_HOME`. `make model` also needs the
 Debian package rumur. `build/` may be a link to a cache folder.
 
-`make ci` took 440 s on a clean clone of commit fbbb429 with an empty
+`make ci` took 568 s on a clean clone of commit b5a497e with an empty
 home folder (2 steps passed), its two steps running side by side.
 
 | Command | Does |
