@@ -164,6 +164,8 @@ module llr_degrade_ctrl
   logic        far_ready_now;
   logic [11:0] silence;
   logic        silence_expired;
+  logic [5:0]  init_quiet;
+  logic        init_quiet_expired;
   logic        init_done;
   logic        recovered;
   logic        enter_init;
@@ -174,10 +176,15 @@ module llr_degrade_ctrl
 
   // The far end is ready once it sent seen = 1, or any non-init flit after
   // its first init flit. An init flit with seen = 0 withdraws both, since
-  // the far end has restarted again. Both flags include the flit of this
+  // the far end has restarted again. So does a quiet spell in INIT, where
+  // the far end sends a flit in every slot: its flits may be lost because
+  // it restarted, and once its guard has run out it would take this end's
+  // stale seen = 1 for a current one. Both flags include the flit of this
   // cycle.
+  assign init_quiet_expired = (init_quiet == 6'(INIT_QUIET_CYCLES - 1)) && !rx_info_valid;
+
   assign init_heard_now = init_heard || got_init;
-  assign far_ready_now  = (far_ready && !got_restart)
+  assign far_ready_now  = (far_ready && !got_restart && !init_quiet_expired)
                        || (got_init && rx_info_ctl[CTL_SEEN_BIT])
                        || (rx_info_valid && !got_init && init_heard);
 
@@ -211,6 +218,15 @@ module llr_degrade_ctrl
     end else begin
       init_heard <= enter_init || (in_init && !enter_up && init_heard_now);
       far_ready  <= in_init && !enter_up && far_ready_now;
+    end
+  end
+
+  // INIT quiet timer, held at its limit
+  always_ff @(posedge clk) begin
+    if (reset || !in_init || rx_info_valid) begin
+      init_quiet <= '0;
+    end else if (init_quiet != 6'(INIT_QUIET_CYCLES - 1)) begin
+      init_quiet <= init_quiet + 1'b1;
     end
   end
 

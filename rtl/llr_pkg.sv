@@ -55,6 +55,7 @@ package llr_pkg;
   localparam int HEALTH_RETRY_CYCLES  = 64;
   localparam int LINK_DOWN_CYCLES     = 4096;
   localparam int RESET_GUARD_CYCLES   = 512;
+  localparam int INIT_QUIET_CYCLES    = 64;
 
   // -------------------------------------------------------- link states --
   localparam logic [1:0] LINK_INIT = 2'd0;

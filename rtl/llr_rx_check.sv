@@ -131,17 +131,20 @@ module llr_rx_check
   // A malformed flit and a complete width-8 flit can come out of one lane
   // cycle. The malformed one is older, so its NAK and its error count are
   // taken first.
-  // An accept allows the next NAK only once the last one has been sent.
+  // An accept or a width change allows the next NAK only once the last
+  // one has been sent, including one decided in this cycle.
   logic nak_allowed;
   logic malformed_nak;
+  logic nak_settled;
   logic allowed_after;
   logic flit_nak;
   logic accept_counts;
 
   assign malformed_nak = check_malformed && link_up && nak_allowed;
-  assign allowed_after = (nak_allowed && !malformed_nak) || check_width_change;
+  assign nak_settled   = !nak_request && !nak_waiting && !malformed_nak;
+  assign allowed_after = (nak_allowed && !malformed_nak) || (check_width_change && nak_settled);
   assign flit_nak      = (damaged || gap) && link_up && allowed_after;
-  assign accept_counts = accept && !nak_request && !nak_waiting;
+  assign accept_counts = accept && nak_settled;
 
   always_ff @(posedge clk) begin
     if (reset) begin
