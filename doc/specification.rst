@@ -157,6 +157,15 @@ because the far end has restarted again. The end then waits for
 that init flit. It does not clear the sequence state again, since it has
 sent no data since it entered INIT.
 
+An end in INIT also withdraws them when it has received no intact flit
+for 64 cycles. An end in INIT or UP sends a flit in every slot, so such a
+quiet spell means that the far end's flits are lost, for example because
+it has restarted and its new episode's flits are damaged. Once the far
+end's reset guard has run out, it cannot tell this end's ``seen`` = 1
+from a current one, and the two ends would go UP on different episodes.
+The bound lies well below the 512-cycle guard less the round trip. The
+end then waits as after ``seen`` = 0, and its own ``seen`` is unchanged.
+
 The transmit mask follows the far end's ``rx_ok`` by two cycles (section
 5.1), so the first flit of UP always has lanes to go on, and an end whose
 far end reports fewer than two usable lanes stays in INIT. The flit that
@@ -343,7 +352,7 @@ the far end's last ``echo`` differs from ``rx_ok``, so a change in INIT
 or DOWN is reported from the entry into UP. When ``rx_ok`` changes in UP,
 the end sends a control flit with ``report`` = 1. A pending report is
 sent again every 64 cycles as a two-lane control flit on the next pair of
-the rotation.
+the rotation. While answers fall due, the resend waits for them.
 
 An end that receives a control flit with ``report`` = 1 records the far
 end's ``rx_ok``, chooses its new lane mask, and answers with a control
@@ -352,8 +361,8 @@ with a new report of the end's own goes in one control flit with
 ``report`` = 1 on the new mask. Every intact control or init flit updates
 the far end's ``rx_ok`` and ``echo`` at the receiver.
 
-A receiver whose flit width changes may send a new NAK, because flits in
-flight at the change are usually lost.
+A receiver whose flit width changes may send a new NAK (section 6.1),
+because flits in flight at the change are usually lost.
 
 5.5 Two-lane rotation
 ---------------------
@@ -387,8 +396,11 @@ An intact data flit received in UP or DOWN is handled by its seq.
 A flit that is not intact counts a CRC error in every state, and sends a
 NAK if allowed in UP only. A gap in DOWN sends no NAK. After a NAK is
 sent no further NAK is allowed until a flit is accepted after it or the
-received width changes. An accept made while the NAK still waits in the
-framer, including the cycle in which the framer sends it, does not count.
+received width changes after it. An accept or a width change does not
+count while the NAK still waits in the framer, including the cycle in
+which the framer sends it and the cycle in which the NAK is decided,
+because the NAK names the last good seq and the far end replays
+everything after it.
 A NAK not yet sent when the link goes DOWN is sent after the return to
 UP. A NAK names ``ack``, the last good seq, in its ack field. In INIT all
 data flits are dropped.

@@ -136,11 +136,11 @@ notes with the hand-off views and the design review table are in
   port to the last scan-enable pin at SS, because the flow leaves its
   setup out. Mode shift passes it with 1.19 ns to spare at the 10 ns
   shift period; a faster shift clock would need a balanced tree.
-- One defect report of the replay timer, a NAK's replay slot taken by a
-  control or NAK flit and discarded by a timer rewind at REPLAY_TIMER 24
-  or 40 on two lanes, was not reproduced on release 1.2 by the
-  testbench, so only the REPLAY_TIMER 1 case stands as a failing test of
-  that repair. The second-restart test fails on release 1.2 at flights
+- The slot case of the replay timer at REPLAY_TIMER 24 or 40 on two
+  lanes, in which a NAK's replay slot is taken by a control or NAK flit
+  and a timer rewind discards the replay, has no test that fails on
+  release 1.2. The REPLAY_TIMER 1 case is the failing test of that
+  repair. The second-restart test fails on release 1.2 at flights
   12, 24 and 40 but not at 10, and on release 1.2 it loses a flit
   discarded at init rather than the duplicated one of the report.
 - The message model ends the reset guard once an intact flit of the new
