@@ -81,6 +81,6 @@ signoff-vt:
 	scripts/slvt_check --jobs 3 --report $(VT_REPORT) --final $(FLOW_RESULTS)/6_final.odb $(VT_FILES)
 
 help:
-	@echo "targets: ci, bench, model, synth, floorplan, place, place-report, place-congestion, flow-checks, flow-selftest"
+	@echo "targets: ci, bench, model, model-counterexamples, synth, floorplan, place, place-report, place-congestion, flow-checks, flow-selftest"
 	@echo "         views, views-check, views-selftest, signoff-vt, vt-selftest, trim, layout-picture"
 	@echo "         spare-check, spare-selftest, db-checksum, db-checksum-selftest, hold-classes"

@@ -742,17 +742,19 @@ to two resets of end 1. ``llr_tx_pipe`` models the framer and the replay
 read pipeline cycle by cycle at six credits. Each model has rule options
 that select the rules of sections 3 and 4 as they stand. ``make
 model-original`` switches them off, which gives the earlier rules and
-their counterexamples.
+their counterexamples. ``make model-counterexamples`` switches off one
+option at a time in the model that reaches its counterexample, and
+passes only when each such run stops on a failed property.
 
 .. table:: Model results, 4 threads
 
    ================  ==============================  ===============================
    Model             Earlier rules                   Rules of sections 3 and 4
    ================  ==============================  ===============================
-   llr_link          credit conservation fails       passes, 2,682,215 states in
-                     after some 7,000 states         86 s
-   llr_link_restart  credit conservation fails       passes, 2,274,299 states in
-                     after some 4,000 states         73 s
+   llr_link          credit conservation fails       passes, 2,651,670 states in
+                     after some 20,000 states        88 s
+   llr_link_restart  credit conservation fails       passes, 2,340,291 states in
+                     after some 1,400 states         78 s
    llr_tx_pipe       a new flit overtakes a replay   passes, 62,424 states in 19 s
                      after some 200 states
    ================  ==============================  ===============================
@@ -781,16 +783,30 @@ counted seq 0 as discarded, while end 1 went UP on end 0's earlier init
 flits and accepted seq 0. End 0's next seq 0 was dropped as a duplicate.
 With the rule of section 3.2, a ``seen`` = 0 in INIT withdraws the
 earlier ``seen`` = 1. With only this rule option off, ``llr_link_restart``
-fails in the same way after about a million states, and ``llr_link``,
-with one reset, passes.
+fails in the same way, and ``llr_link``, with one reset, passes.
+
+The third also needs two resets of end 1, the second of which comes
+while end 0 waits in INIT on the first episode's ``seen`` = 1, and then
+the loss of every flit of end 1's new episode until its guard has run
+out. End 0 goes UP on the stale ``seen`` = 1 once its buffer drains, and
+end 1, past its guard, goes UP on end 0's init flits. End 1's later
+``seen`` = 0 restarts end 0, which discards its seq 0 while end 1 has
+accepted it. With the quiet rule of section 3.2, end 0 has withdrawn the
+``seen`` = 1 long before the far end's guard runs out. With only that
+rule option off, ``llr_link_restart`` fails on credit conservation, and
+the same trace without the credit invariant loses a payload without
+counting a discard. Where a multi-threaded run fails, its state count
+varies from run to run.
 
 The models are small. The message model carries the marked stream in one
 direction only, credits of 2 in units of 2, and nondeterministic timers.
 It stands for the 512-cycle reset guard with markers that are never lost,
-and ends the guard only once the far end has received an intact flit of
-the new episode. The RTL's guard ends after 512 cycles whatever has
-arrived, so if every flit of the new episode is lost for that long, the
-far end can still go UP on the previous episode. The pipeline model
+which end the guard once the far end has received an intact flit of the
+new episode, and with a rule by which the guard runs out while no such
+flit has arrived. That rule also loses every flit in flight both ways,
+since the model cannot tell the far end's flits sent before the reset
+from later ones. The 64-cycle quiet rule is a rule of its own that can
+fire at any time in INIT, since losses are unbounded. The pipeline model
 leaves out CRC stage B, the lane crossbar and real credit counts. Neither
 model ends a running replay on a rewind with nothing unacknowledged, as
 section 4.3 does.

@@ -49,21 +49,34 @@ const
 -- The model stands for the timer with two markers that are never lost. The
 -- reset end sends RESTART ahead of its first flit after the reset. The far
 -- end answers with RESUME in its own stream once it has received an intact
--- flit sent after the RESTART, and is otherwise unaffected. The guard lasts
--- until every RESTART has been answered.
--- The guard timer ends after 512 cycles whatever has arrived, so the model
--- assumes that at least one flit of the new episode crosses intact within
--- that time. If they are all lost, the far end can still go UP on the
--- previous episode, and its flits then complete the new one.
+-- flit sent after the RESTART, and is otherwise unaffected. The guard ends
+-- when every RESTART has been answered.
+-- The 512-cycle timer also runs out when every flit of the new episode is
+-- lost, which the rule "guard runs out" stands for. It ends the guard of
+-- an end whose restarts the far end has not answered, and loses every flit
+-- in flight either way but the markers of the far end's own guard. The far
+-- end's flits are lost too, because the model cannot tell those sent before
+-- the reset, which the timer would have dropped, from later ones, and the
+-- far end sends the same flits again afterwards.
 --
 -- RESTART_WITHDRAWS_READY: in INIT, an intact init flit with seen = 0 from
 -- outside the guard cancels an earlier seen = 1 or non-init flit, because
 -- the far end has restarted again. Set false, it gives the earlier rule, in
 -- which an end waiting for its receive buffer to drain goes UP on the seen
 -- of the far end's previous episode.
+--
+-- INIT_QUIET_WITHDRAWS_READY: an end in INIT that has received no intact
+-- flit for 64 cycles cancels an earlier seen = 1 or non-init flit in the
+-- same way. Losses are unbounded, so this can happen at any time, and it
+-- has always happened by the time the far end's guard runs out, which
+-- takes 512 cycles without an intact flit. Set false, it gives the earlier
+-- rule, in which an end can go UP on the seen of the far end's previous
+-- episode while every flit of the new one is lost. Once the far end's guard
+-- has run out, the two ends go UP on different episodes.
 
-  RESET_GUARD             : true;
-  RESTART_WITHDRAWS_READY : true;
+  RESET_GUARD                : true;
+  RESTART_WITHDRAWS_READY    : true;
+  INIT_QUIET_WITHDRAWS_READY : true;
 
 -- ---------------------------------------------------------------- types --
 
@@ -270,12 +283,46 @@ begin
   undefine chan[e].slot[chan[e].count];
 end;
 
+function is_marker(f: flit_t; k: kind_t): boolean;
+begin
+  return !f.garbled & f.kind = k;
+end;
+
 -- The guard markers are never lost.
 function droppable(e: end_t): boolean;
 begin
   return chan[e].count > 0
-       & (chan[e].slot[0].garbled
-          | (chan[e].slot[0].kind != RESTART & chan[e].slot[0].kind != RESUME));
+       & !is_marker(chan[e].slot[0], RESTART)
+       & !is_marker(chan[e].slot[0], RESUME);
+end;
+
+function holds_marker(e: end_t; k: kind_t): boolean;
+begin
+  for i: 0..CHAN_SLOTS-1 do
+    if i < chan[e].count & is_marker(chan[e].slot[i], k) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- drop every flit in the channel but the markers of kind k
+procedure keep_markers(e: end_t; k: kind_t);
+var kept_count: chan_n_t;
+begin
+  kept_count := 0;
+  for i: 0..CHAN_SLOTS-1 do
+    if i < chan[e].count & is_marker(chan[e].slot[i], k) then
+      chan[e].slot[kept_count] := chan[e].slot[i];
+      kept_count := kept_count + 1;
+    end;
+  end;
+  for i: 0..CHAN_SLOTS-1 do
+    if i >= kept_count then
+      undefine chan[e].slot[i];
+    end;
+  end;
+  chan[e].count := kept_count;
 end;
 
 -- -------------------------------------------------------------- transmit --
@@ -413,7 +460,8 @@ begin
 end;
 
 -- A new far rx_ok changes the transmit mask, which rewinds, and the far
--- receiver then sees a new width, which allows it another NAK.
+-- receiver then sees a new width. Like an accept, the new width allows it
+-- another NAK only once its last NAK has gone out.
 procedure take_health(e: end_t; f: flit_t);
 begin
   if f.rx_bad != node[e].far_bad then
@@ -423,7 +471,11 @@ begin
     if node[e].state != INIT then
       rewind(e);
     end;
-    node[other(e)].nak_allowed := true;
+    cover "the width changes while a NAK waits to be sent"
+      node[other(e)].nak_request;
+    if !node[other(e)].nak_request then
+      node[other(e)].nak_allowed := true;
+    end;
   end;
 end;
 
@@ -714,6 +766,27 @@ ruleset e: end_t do
       push_marker(e, RESTART);
       node[e].guard := node[e].guard + 1;
     end;
+  end;
+
+  rule "guard runs out"
+    node[e].guard > 0 & !holds_marker(other(e), RESUME)
+  ==>
+  begin
+    keep_markers(e, RESUME);
+    keep_markers(other(e), RESTART);
+    node[e].guard := 0;
+    node[other(e)].answers_due := 0;
+    if INIT_QUIET_WITHDRAWS_READY & node[other(e)].state = INIT then
+      node[other(e)].got_far_seen := false;
+    end;
+  end;
+
+  rule "no intact flit for 64 cycles in INIT"
+    INIT_QUIET_WITHDRAWS_READY
+    & node[e].state = INIT & node[e].got_far_seen
+  ==>
+  begin
+    node[e].got_far_seen := false;
   end;
 
 end;

@@ -101,7 +101,7 @@ home folder (2 steps passed), its two steps running side by side.
 | `make hold-classes`, `make hold-classes-selftest` | the hold repair cells of the final database by class, with their delay and the hold slack at SS, TT and FF, and the hold trim's action and estimate for each port still over-repaired at all three corners; the table's refusal of a parasitics folder without a whole FF corner and of a trim report row that does not parse |
 | `make views-check`, `make views-selftest` | each hand-off view read back once (LEF beside a top, model arcs against the flat block, netlist against the database, SDC read alone against the committed SDC with sign-off's procedures, on sign-off's parasitics), and each check on its bad view |
 | `make place-report`, `grt-picture`, `final-picture` | placement figures and picture, the global-route usage map, the layout picture |
-| `make model`, `make model-original` | the Murphi protocol models with the specified rules (the message model twice, the second time with two resets of one end), and with the earlier rules that fail |
+| `make model`, `make model-original`, `make model-counterexamples` | the Murphi protocol models with the specified rules (the message model twice, the second time with two resets of one end), with the earlier rules that fail, and with one rule option off at a time, each of which must fail on a property |
 
 ## Documents
 
