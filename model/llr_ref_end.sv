@@ -85,6 +85,7 @@ module llr_ref_end
   bit          seen_init;
   bit          far_ready;
   int          quiet;
+  int          init_quiet;
   int          guard;
 
   bit          nak_req;
@@ -178,6 +179,7 @@ module llr_ref_end
     seen_init      = 0;
     far_ready      = 0;
     quiet          = 0;
+    init_quiet     = 0;
     nak_req        = 0;
     nak_allowed    = 1;
     nak_leaving    = 0;
@@ -495,6 +497,7 @@ module llr_ref_end
     logic         credit_out;
     logic [7:0]   new_rx_ok;
     logic [7:0]   new_mask;
+    bit           heard;
 
     sync_2 = sync_1;
     sync_1 = rst_n;
@@ -542,16 +545,21 @@ module llr_ref_end
       framer_stage = framed;
 
       // receive pipeline: decision, CRC stage, collection, lane inputs
+      // A width change, like an accept, allows the next NAK only once the
+      // last one has left the framer.
+      heard = 0;
       if (check_bad)
         bad_flit();
       if (check_stage.valid) begin
         int width;
         width = count_lanes(check_stage.mask);
         if (width != last_rx_width) begin
-          nak_allowed   = 1;
+          if (!nak_req && !nak_leaving)
+            nak_allowed = 1;
           last_rx_width = width;
         end
         if (crc_ok(check_stage.flit)) begin
+          heard        = 1;
           last_rx_mask = check_stage.mask;
           intact_flit(check_stage.flit);
         end else begin
@@ -634,6 +642,15 @@ module llr_ref_end
         quiet++;
       if (guard > 0)
         guard--;
+
+      // A quiet spell in INIT withdraws far readiness, because the far end's
+      // episode may have ended without an intact flit reaching this end.
+      if (link != REF_INIT || heard)
+        init_quiet = 0;
+      else if (init_quiet < REF_INIT_QUIET)
+        init_quiet++;
+      if (init_quiet == REF_INIT_QUIET)
+        far_ready = 0;
 
       // link state
       if (link == REF_INIT && seen_init && far_ready && rxbuf_q.size() == 0 && tx_mask != '0) begin

@@ -16,6 +16,7 @@ package llr_ref_pkg;
   localparam int REF_QUIET_CYCLES  = 4096;
   localparam int REF_PAIRS         = 28;
   localparam int REF_GUARD_CYCLES  = 512;
+  localparam int REF_INIT_QUIET    = 64;
 
   // ------------------------------------------------------------ flit kinds --
   localparam logic [1:0] REF_IDLE    = 2'b00;

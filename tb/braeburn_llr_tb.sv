@@ -856,6 +856,24 @@ module braeburn_llr_tb;
     end
   end
 
+  // Width of the flits at the DUT's pins, and malformed flits that leave the
+  // collection together with a complete one
+  int          rx_width        = 0;
+  int          rx_width_cycle  = 0;
+  int          rx_pairs        = 0;
+  flit_t       rx_pair_flit    = '0;
+
+  always @(posedge clk)
+    if (rx_mon_done) begin
+      if (count_lanes(rx_mon_mask) != rx_width)
+        rx_width_cycle = rx_mon_last;
+      rx_width = count_lanes(rx_mon_mask);
+      if (rx_mon_dropped) begin
+        rx_pairs++;
+        rx_pair_flit = rx_mon_flit;
+      end
+    end
+
   // ============================================= flits at the guard's end ==
   // Flits whose last word reaches pcs_rx within a few flit slots of the end
   // of the DUT's reset guard, counted afresh at each release of rst_n. The
@@ -2882,6 +2900,170 @@ module braeburn_llr_tb;
     close_boards();
   endtask
 
+  // ------------------------------------------------ NAK and a new width --
+  // The DUT transmits on two lanes, so its NAK can wait a few cycles in
+  // the framer. The far end sends a bad flit at eight lanes and goes to four
+  // lanes, and sends a second bad flit 40 cycles after the NAK. The new
+  // width allows that NAK only when it was decided after the framer sent the
+  // first one. A decision falls 3 cycles after the flit's last word at the
+  // pins, and the framer leads the pins by lag cycles.
+  task automatic width_round(input int spare, input int offset, input int lag, inout int waited);
+    int    naks;
+    int    bad;
+    int    accepts;
+    int    start;
+    int    nak_at;
+    int    lead;
+    bit    counts;
+    string when;
+    string what;
+
+    what    = $sformatf("two lanes, %0d eight-lane flits after the bad one, offset %0d", spare, offset);
+    naks    = dut_naks_sent;
+    bad     = rx_bad;
+    accepts = predicted_accepts;
+    align_to_slot(4, offset);
+
+    // The far end frames its last eight-lane flit in the first cycle of the
+    // new LANE_DISABLE, and that flit enters the channel 4 cycles later. A
+    // pulse spare cycles sooner damages an earlier flit.
+    far_disable <= 8'h80;
+    repeat (4 - spare) tick();
+    pulse_f2d_corrupt(4'b0001);
+    start = now;
+    while (dut_naks_sent == naks && now - start < 200)
+      tick();
+    wait_cycles(8);
+    nak_at = dut_last_nak_cycle;
+    check(dut_naks_sent == naks + 1 && rx_bad == bad + 1 && rx_width == 4
+          && rx_width_cycle == rx_bad_cycle + 2 + spare,
+          $sformatf("%s: one NAK, first word %0d cycles after the bad flit", what, nak_at - rx_bad_cycle));
+    lead   = (nak_at - lag) - (rx_width_cycle + 3);
+    counts = lead < 0;
+    when   = "after";
+    if (!counts) begin
+      when = "before or as";
+      waited++;
+    end
+
+    // second bad flit, nothing accepted since the NAK
+    while (now < nak_at + 40)
+      tick();
+    pulse_f2d_corrupt(4'b0001);
+    wait_cycles(100);
+    check(rx_bad == bad + 2 && predicted_accepts == accepts && dut_naks_sent == naks + 1 + int'(counts),
+          $sformatf("%s: new width decided %0d cycles %s the framer took the NAK, %0d NAK for the next bad flit",
+                    what, counts ? -lead : lead, when, dut_naks_sent - naks - 1));
+    far_disable <= 8'h00;
+    wait_cycles(300);
+    send_one(1'b1);
+  endtask
+
+  // The DUT's answer to a report of the far end is damaged, so the far end
+  // repeats the report on two lanes 64 cycles later, and one data flit
+  // follows the repeat at eight lanes. The repeat's last word is lost, so
+  // that the malformed repeat and the data flit leave the collection in one
+  // cycle. That accept comes with the NAK's decision and allows no NAK.
+  task automatic malformed_round(input int lead);
+    int    naks;
+    int    bad;
+    int    accepts;
+    int    pairs;
+    int    start;
+    int    nak_at;
+    string what;
+
+    what    = $sformatf("malformed repeat, data flit offset %0d", lead);
+    naks    = dut_naks_sent;
+    bad     = rx_bad;
+    accepts = predicted_accepts;
+    pairs   = rx_pairs;
+    pulse_d2f_corrupt(4'b1000);
+    far_lane_ok <= 8'h7F;
+    start = now;
+    while (!(far_tx_valid == 8'hFF && far_tx_start == 8'hFF && far_tx_data[455:454] == REF_CONTROL && far_tx_data[2])
+           && now - start < 200)
+      tick();
+
+    // The switch flit reaches the far end's framer in the slot after the
+    // repeat when it comes within 4 cycles before the repeat is framed.
+    far_tx_at   = now + 64 + lead;
+    far_tx_mode = 4;
+    start = now;
+    while (!(count_lanes(dut_rx_start) == 2 && dut_rx_valid == dut_rx_start) && now - start < 200)
+      tick();
+
+    // the last of the repeat's four word cycles
+    repeat (2) tick();
+    to_dut_dead <= 8'hFF;
+    tick();
+    to_dut_dead <= 8'h00;
+    wait_cycles(40);
+    far_tx_mode = 0;
+    nak_at = dut_last_nak_cycle;
+    check(rx_pairs == pairs + 1 && kind_of(rx_pair_flit) == REF_DATA && predicted_accepts == accepts + 1
+          && rx_bad == bad + 1 && dut_naks_sent == naks + 1,
+          $sformatf("%s: malformed flit and data flit leave the collection together, %0d NAK, %0d accepted",
+                    what, dut_naks_sent - naks, predicted_accepts - accepts));
+
+    // bad flit before any later accept
+    while (now < nak_at + 20)
+      tick();
+    pulse_f2d_corrupt(4'b0001);
+    wait_cycles(60);
+    check(rx_bad == bad + 2 && predicted_accepts == accepts + 1 && dut_naks_sent == naks + 1,
+          $sformatf("%s: %0d NAK for the next bad flit", what, dut_naks_sent - naks - 1));
+    far_lane_ok <= 8'hFF;
+    wait_cycles(600);
+    send_one(1'b1);
+  endtask
+
+  task automatic test_nak_width();
+    tally_t base;
+    int     lag;
+    int     waited;
+
+    dut_tx_mode = 0;
+    far_tx_mode = 0;
+    wait_cycles(100);
+    base = tally_now();
+    clear_counters();
+    set_dead(8'hFC, 8'h00);
+    wait_cycles(500);
+    check(count_lanes(dut_last_mask) == 2 && last_far_tx_mask == 8'hFF,
+          $sformatf("DUT transmits on lanes %02h, far end on %02h", dut_last_mask, last_far_tx_mask));
+
+    // The shortest acknowledge latency, less the 4 cycles from the last
+    // word to the framer, is the framer's lead over the pins.
+    lag = 1000;
+    for (int offset = 0; offset < 4; offset++) begin
+      align_to_slot(4, offset);
+      ack_latency_worst = 0;
+      latency_on = 1;
+      send_one(1'b1);
+      wait_cycles(20);
+      latency_on = 0;
+      if (ack_latency_worst > 4 && ack_latency_worst - 4 < lag)
+        lag = ack_latency_worst - 4;
+    end
+    $display("NOTE %s: two lanes: framer %0d cycles ahead of the pins", test_name, lag);
+
+    waited = 0;
+    for (int spare = 0; spare <= 2; spare += 2)
+      for (int offset = 0; offset < 4; offset++)
+        width_round(spare, offset, lag, waited);
+    check(waited > 0 && waited < 8, $sformatf("new width decided while the NAK waited in %0d of 8 rounds", waited));
+
+    set_dead(8'h00, 8'h00);
+    wait_cycles(500);
+    malformed_round(-3);
+    malformed_round(-1);
+    wait_cycles(300);
+    drain(2000);
+    close_boards();
+    check_counters(base, 0, -1);
+  endtask
+
   // ------------------------------------------------- replay timer limit --
   // One flit unacknowledged while the far end's acks are held, then the
   // limit is lowered below the count.
@@ -3270,16 +3452,157 @@ module braeburn_llr_tb;
     second_restart(40);
   endtask
 
+  // ---------------------------------------- far end restart heard late --
+  // As in the second restart above, but from the far end's second reset on
+  // every flit that it sends reaches the DUT damaged or not at all. The
+  // DUT's buffer drains before the far end's guard ends, and the DUT must
+  // then wait for the new episode instead of going UP on the old seen = 1.
+  // The switch returns credits return_at cycles after the reset. The
+  // channel comes clean when the DUT leaves INIT, 40 cycles after the far
+  // end goes UP, or 700 cycles after the reset, whichever is first.
+  task automatic quiet_restart(input int delay, input bit lose_whole, input int return_at);
+    logic [31:0] data;
+    int          accepts;
+    int          count;
+    int          held;
+    int          episodes;
+    int          to_far_lost;
+    int          to_dut_lost;
+    int          seen;
+    int          second;
+    int          start;
+    int          far_up;
+    int          clean_at;
+    int          heard_at;
+    int          undelivered;
+    string       what;
+
+    what = $sformatf("flight %0d, credits at %0d, far end's flits damaged", delay, return_at);
+    if (lose_whole)
+      what = $sformatf("flight %0d, credits at %0d, far end's flits lost", delay, return_at);
+    restart_both(delay);
+    dut_tx_mode = 1;
+    far_tx_mode = 1;
+    wait_cycles(300);
+    dut_tx_mode = 0;
+    far_tx_mode = 0;
+    wait_cycles(100);
+
+    // flits held in the DUT's receive buffer
+    dut_rx_stall <= 1'b1;
+    wait_cycles(20);
+    accepts = predicted_accepts;
+    count   = to_dut_board.count;
+    far_tx_mode = 1;
+    wait_cycles(60);
+    far_tx_mode = 0;
+    wait_cycles(100);
+    held = predicted_accepts - accepts - (to_dut_board.count - count);
+    check(held >= 8, $sformatf("%s: %0d flits in the DUT's receive buffer", what, held));
+
+    // first far end reset, answered with seen = 1
+    episodes    = dut_init_episodes;
+    to_far_lost = to_far_board.lost;
+    to_dut_lost = to_dut_board.lost;
+    discard_ids.delete();
+    seen = rx_seen_inits;
+    far_rst_n <= 1'b0;
+    if (sw_far_next > to_dut_board.loss_upto)
+      to_dut_board.loss_upto = sw_far_next;
+    wait_cycles(12);
+    far_rst_n <= 1'b1;
+    start = now;
+    while (!dut_in_init && now - start < 200)
+      tick();
+    dut_tx_mode = 1;
+    while (rx_seen_inits == seen && now - start < 1500)
+      tick();
+    wait_cycles(20);
+    reg_read(A_STATUS, data);
+    check(rx_seen_inits > seen && data[1:0] == REF_INIT,
+          $sformatf("%s: far end's seen = 1 reached the DUT in INIT", what));
+
+    // second far end reset, its flits spoiled from here on
+    far_rst_n <= 1'b0;
+    if (lose_whole)
+      to_dut_dead <= 8'hFF;
+    else
+      to_dut_ppm = 1_000_000;
+    wait_cycles(12);
+    far_rst_n <= 1'b1;
+    second = now;
+    far_up = -1;
+    while (dut_in_init && now < second + 700 && !(far_up >= 0 && now >= far_up + 40)) begin
+      if (now >= second + return_at)
+        dut_rx_stall <= 1'b0;
+      if (far_up < 0 && last_far_link == REF_UP)
+        far_up = now;
+      tick();
+    end
+    to_dut_dead <= 8'h00;
+    to_dut_ppm   = 0;
+    clean_at     = now;
+    $display("NOTE %s: %s: channel clean %0d cycles after the far end's second reset, far end %s", test_name,
+             what, clean_at - second, far_up < 0 ? "not UP" : $sformatf("UP after %0d", far_up - second));
+
+    // No intact init flit of the new episode reaches the DUT, so the bench
+    // is told that the far end's stream starts again at seq 0.
+    check(to_dut_board.count - count == predicted_accepts - accepts,
+          $sformatf("%s: the DUT's receive buffer drained while the channel was spoiled", what));
+    to_dut_restart_ok = 1;
+
+    // Damage is done as the far end sends, a loss as the DUT receives.
+    heard_at = lose_whole ? clean_at : clean_at + delay;
+    while (dut_in_init && now - clean_at < 2000)
+      tick();
+    wait_cycles(2);
+    check(dut_up_cycle > heard_at,
+          $sformatf("%s: DUT's first flit of UP %0d cycles after the first intact flit could arrive", what,
+                    dut_up_cycle - heard_at));
+    wait_dut_link(REF_UP, 2000, $sformatf("%s: DUT up after the second reset", what));
+    wait_far_link(REF_UP, 200, $sformatf("%s: far end up after the second reset", what));
+    far_tx_mode = 1;
+    wait_cycles(300);
+    drain(3000);
+    close_boards();
+
+    check(dut_init_episodes == episodes + 1,
+          $sformatf("%s: one DUT init exchange for both far end resets (%0d seen)", what, dut_init_episodes - episodes));
+    check(to_far_board.lost == to_far_lost && to_dut_board.lost == to_dut_lost,
+          $sformatf("%s: nothing lost, %0d flits to the far end and %0d to the DUT", what,
+                    to_far_board.lost - to_far_lost, to_dut_board.lost - to_dut_lost));
+    undelivered = 0;
+    foreach (discard_ids[k])
+      if (!far_got.exists(discard_ids[k]))
+        undelivered++;
+    check(undelivered == discard_ids.size(),
+          $sformatf("%s: INIT_DISCARDED counts %0d flits, %0d of them never delivered", what,
+                    discard_ids.size(), undelivered));
+    expect_counter(A_INIT_DISCARDED, discard_expect, "INIT_DISCARDED");
+  endtask
+
+  // At a flight of 10 the credits return in each word cycle of the DUT's
+  // two-lane init slot.
+  task automatic test_quiet_restart();
+    for (int whole = 0; whole < 2; whole++) begin
+      for (int return_at = 457; return_at < 461; return_at++)
+        quiet_restart(10, whole == 1, return_at);
+      quiet_restart(12, whole == 1, 457);
+      quiet_restart(24, whole == 1, 457);
+      quiet_restart(40, whole == 1, 457);
+    end
+  endtask
+
   // ================================================================= main ==
   initial begin
     wait (cycle > 2);
     case (test_name)
       "workload":     watchdog_cycles = 12000;
-      "crc":          watchdog_cycles = 36000;
+      "crc":          watchdog_cycles = 48000;
       "degrade":      watchdog_cycles = 14000;
       "deadlane":     watchdog_cycles = 14000;
       "linkdown":     watchdog_cycles = 16000;
-      "resets":       watchdog_cycles = 30000;
+      "resets":       watchdog_cycles = 80000;
       "lateinit":     watchdog_cycles = 12000;
       "minreset":     watchdog_cycles = 16000;
       "counters":     watchdog_cycles = 20000;
@@ -3310,6 +3633,7 @@ module braeburn_llr_tb;
         test_crc();
         test_nak_wait();
         test_timer_hold();
+        test_nak_width();
       end
       "degrade":      test_degrade();
       "deadlane": begin
@@ -3320,6 +3644,7 @@ module braeburn_llr_tb;
       "resets": begin
         test_resets();
         test_second_restart();
+        test_quiet_restart();
       end
       "lateinit":     test_lateinit();
       "minreset":     test_minreset();
