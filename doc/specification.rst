@@ -163,8 +163,8 @@ quiet spell means that the far end's flits are lost, for example because
 it has restarted and its new episode's flits are damaged. Once the far
 end's reset guard has run out, it cannot tell this end's ``seen`` = 1
 from a current one, and the two ends would go UP on different episodes.
-The bound lies well below the 512-cycle guard less the round trip. The
-end then waits as after ``seen`` = 0, and its own ``seen`` is unchanged.
+The end then waits as after ``seen`` = 0, and its own ``seen`` is
+unchanged.
 
 The transmit mask follows the far end's ``rx_ok`` by two cycles (section
 5.1), so the first flit of UP always has lanes to go on, and an end whose
@@ -179,7 +179,10 @@ far end's INIT episode, which ended when the far end saw this end's
 For 512 cycles after its own ``rst_n`` is released, an end ignores every
 received control flit, so that an init flit sent before the reset cannot
 complete the new INIT episode. The guard must be longer than the link's
-round trip, which the integration notes bound. Data flits are dropped in
+round trip plus the 64-cycle quiet bound of INIT, so that an end has
+withdrawn a stale ``seen`` = 1 before its last init flits can reach a
+restarted far end past its guard. The integration notes bound the round
+trip accordingly. Data flits are dropped in
 INIT anyway. The init exchange after a reset therefore takes at least
 512 cycles.
 
