@@ -6,13 +6,13 @@ Braeburn-LLR integration notes
 ========
 
 Braeburn-LLR is one flat hard block, ``braeburn_llr``, on ASAP7 with RVT
-and LVT cells and twelve memory macros. Its outline is 240.88 x 120.43 um
-with the long edge to the south (run pass-19). It abuts the port's PCS on
+and LVT cells and twelve memory macros. Its outline is 239.16 x 119.59 um
+with the long edge to the south (run pass-21). It abuts the port's PCS on
 its south edge and the switch buffers on its north edge. The AXI4-Lite
 pins are on the west edge, and the clock, reset and scan pins on the
-east edge. Every figure below comes from the signed-off run pass-19 of
-commit 5d2b83f or from the check of its hand-off views in that run.
-A second build of the same commits, pass-20, gave the same final
+east edge. Every figure below comes from the signed-off run pass-21 of
+commit aee847a or from the check of its hand-off views in that run.
+A second clean build of the same commit, pass-22, gave the same final
 database checksum.
 
 2. Pins and layers
@@ -21,7 +21,7 @@ database checksum.
 Every signal pin is a 0.024 x 0.384 um rectangle on the die edge, on M5
 along the north and south edges and on M4 along the east and west edges.
 A pin is reached from outside the block on its own layer. The pins of
-each edge are listed below (pass-19's views check, from the LEF).
+each edge are listed below (pass-21's views check, from the LEF).
 
 .. table:: Signal pins by edge
 
@@ -56,8 +56,8 @@ asserted.
 
 The block's clock tree adds the insertion delays below between the
 ``clk`` pin and its registers. They are the mean arrivals against which
-the port budgets count (pass-19, sign-off, mode func). The port registers
-lie within 27.2 ps of the ``clk`` mean at SS, against the
+the port budgets count (pass-21, sign-off, mode func). The port registers
+lie within 27.8 ps of the ``clk`` mean at SS, against the
 specification's 62.5 ps (5% of the period).
 
 .. table:: Mean clock arrival at the registers, from the clk pin
@@ -65,8 +65,8 @@ specification's 62.5 ps (5% of the period).
    =========  ========  ========  ========
    Clock      SS        TT        FF
    =========  ========  ========  ========
-   clk        332.1 ps  243.2 ps  193.8 ps
-   axi_clk    295.3 ps  217.8 ps  174.6 ps
+   clk        348.9 ps  255.7 ps  203.6 ps
+   axi_clk    335.7 ps  247.8 ps  198.4 ps
    =========  ========  ========  ========
 
 4. Resets
@@ -93,8 +93,10 @@ synchronized resets inactive.
 
 For 512 cycles after ``rst_n`` the block ignores received control flits
 (the specification, section 3.2). The link's round trip, 19 + 2F cycles
-where F is the one-way flight outside the two units, must therefore stay
-below 512 cycles, which allows 2F of at most 492 cycles (615 ns). The
+where F is the one-way flight outside the two units, plus the 64-cycle
+quiet bound of INIT must therefore stay below 512 cycles, which allows
+2F of at most 428 cycles (535 ns). The testbench runs flights of up to
+40 cycles each way. The
 128 far-end credits carry full rate up to 2F = 106 cycles (132 ns).
 
 5. PCS and switch
@@ -173,14 +175,14 @@ it.
 The block's supply pins are its VDD and VSS straps, 1.6 um wide at a
 21.6 um pitch, vertical on M9 and horizontal on M8, and the power comes
 from above. Alone, with ideal supplies at its M9 pins, the block drops
-2.23% (15.6 mV) on VSS and 1.77% (12.4 mV) on VDD, against the
-specification's 3% per rail (pass-19, sign-off, static). A chip-level
+1.94% (13.6 mV) on VSS and 1.50% (10.5 mV) on VDD, against the
+specification's 3% per rail (pass-21, sign-off, static). A chip-level
 grid adds its own drop from the bumps to those pins, so the sum must fit
 the chip's budget.
 
-The block draws 99.0 mW at the activity of the workload test, in mode
-func at TT (pass-19, sign-off). The memories take 73.0 mW of it, the clock
-network 5.0 mW, registers 9.3 mW and logic 11.7 mW. The memories have
+The block draws 98.5 mW at the activity of the workload test, in mode
+func at TT (pass-21, sign-off). The memories take 73.0 mW of it, the clock
+network 5.0 mW, registers 9.4 mW and logic 11.3 mW. The memories have
 typical-only timing and power views, and the activity leaves out
 glitches, so the power and the IR drop are estimates.
 
@@ -200,42 +202,43 @@ A change that takes a spare flop must join it to its clock leaf and to
 the scan chain of its clock group, with ``SE`` on ``scan_en``.
 
 Every point of the standard-cell rows lies within 30 um of a group
-centre, the worst at 28.6 um. The table below gives each group's centre
-in um from the die's lower left corner, from the spare map of the placed
-database; the final database holds the same spares, master for master.
+centre, the worst at 27.9 um (pass-21's spare check). The table below
+gives each group's centre in um from the die's lower left corner, from
+pass-21's spare map of the final database, which holds the same spares
+as the placed database, master for master.
 
 .. table:: Spare groups
 
    =========  ========  ========  ========================
    Group        x (um)    y (um)  Place
    =========  ========  ========  ========================
-   spare_g00     21.49     21.20  grid
-   spare_g01     60.83     21.20  grid
-   spare_g02    100.84     21.06  grid
-   spare_g03    140.21     21.33  grid
-   spare_g04    179.79     20.93  grid
-   spare_g05    219.35     21.20  grid
-   spare_g06     12.37     59.94  grid
-   spare_g07     72.33     59.94  grid
-   spare_g08    104.95     60.21  grid
-   spare_g09    140.26     60.08  grid
-   spare_g10    171.40     59.94  grid
-   spare_g11    219.91     59.94  grid
-   spare_g12     12.26     98.95  grid
-   spare_g13     72.04     99.09  grid
-   spare_g14    104.62     99.09  grid
-   spare_g15    140.29     98.95  grid
-   spare_g16    171.75     98.82  grid
-   spare_g17    219.46     98.82  grid
-   spare_g18      5.70     34.29  register block
-   spare_g19     20.87     32.00  register block
-   spare_g20    137.43     50.22  degrade controller
-   spare_g21    144.94     49.95  degrade controller
-   spare_g22     42.34     78.70  row points out of reach
-   spare_g23     42.42    117.58  row points out of reach
-   spare_g24    194.99     78.70  row points out of reach
-   spare_g25    196.02    117.45  row points out of reach
-   spare_g26     45.33     46.30  row points out of reach
+   spare_g00     21.71     21.20  grid
+   spare_g01     60.62     21.20  grid
+   spare_g02     99.87     21.20  grid
+   spare_g03    139.24     21.06  grid
+   spare_g04    178.39     21.33  grid
+   spare_g05    217.75     21.20  grid
+   spare_g06     11.93     59.67  grid
+   spare_g07     71.90     59.67  grid
+   spare_g08    104.03     59.53  grid
+   spare_g09    139.32     59.40  grid
+   spare_g10    170.75     59.53  grid
+   spare_g11    217.65     59.53  grid
+   spare_g12     12.04     98.28  grid
+   spare_g13     71.60     98.42  grid
+   spare_g14    104.14     97.74  grid
+   spare_g15    139.24     98.14  grid
+   spare_g16    170.86     98.14  grid
+   spare_g17    218.21     98.28  grid
+   spare_g18      5.37     31.86  register block
+   spare_g19     21.57     30.91  register block
+   spare_g20    136.70     46.30  degrade controller
+   spare_g21    147.64     43.74  degrade controller
+   spare_g22     42.39     78.84  row points out of reach
+   spare_g23     42.71    116.50  row points out of reach
+   spare_g24    194.26     78.70  row points out of reach
+   spare_g25    194.16    116.50  row points out of reach
+   spare_g26     44.09     49.55  row points out of reach
    =========  ========  ========  ========================
 
 9. Views
@@ -244,50 +247,50 @@ database; the final database holds the same spares, master for master.
 ``make views`` writes the hand-off views to ``build/flow/views``, and
 ``make signoff-vt`` adds the threshold mix. Each file says what wrote it,
 and ``braeburn_llr_views.md5`` lists their checksums. ``make signoff``
-ends with ``make views-check``, which in pass-19 read the LEF, the
+ends with ``make views-check``, which in pass-21 read the LEF, the
 timing models, the netlist and the SDC back once, on sign-off's
 parasitics; the table says how each file was checked.
 
 .. table:: Hand-off views
 
    ============================== ======================================== ========================================
-   File                           Contents                                 Check (pass-19)
+   File                           Contents                                 Check (pass-21)
    ============================== ======================================== ========================================
-   ``braeburn_llr.gds``           the layout as signed off, memories as    the same bytes as pass-19's sign-off
+   ``braeburn_llr.gds``           the layout as signed off, memories as    the same bytes as pass-21's sign-off
                                   empty cells as the kit ships them        input (md5 of both, not by the check)
    ``braeburn_llr.lef``           abstract: pins, M1 to M7 obstructions,   read beside a top that holds the block:
                                   VDD and VSS on M8 and M9                 2237 pins, each on its edge and
                                                                            uncovered, every netlist port present
-   ``braeburn_llr_<corner>.lib``  timing models at SS, TT and FF, arcs     three arcs within 1.3 ps of the flat
+   ``braeburn_llr_<corner>.lib``  timing models at SS, TT and FF, arcs     three arcs within 2.1 ps of the flat
                                   from the ``clk`` pin                     block at SS and FF
-   ``braeburn_llr.v``             netlist without fill, decap and taps     59,089 instances of 127 masters, as
+   ``braeburn_llr.v``             netlist without fill, decap and taps     56,531 instances of 127 masters, as
                                                                            in the database
    ``braeburn_llr_<corner>.spef`` parasitics of the final database at SS,  not read back; the views check times
                                   TT and FF                                on sign-off's own extraction
-   ``braeburn_llr_<mode>.sdc``    constraints of modes func and shift,     no warning, worst slacks within 0.7 ps
+   ``braeburn_llr_<mode>.sdc``    constraints of modes func and shift,     no warning, worst slacks within 2.2 ps
                                   read without sign-off's procedures       of the committed SDC at every corner
    ``braeburn_llr_vt_mix.txt``    cells and area by threshold, synthesis   no SLVT cell in any of 29 files
                                   to the final database
-   ``6_final.sha256``             checksum of the final database's         equal in pass-19 and pass-20, two
-                                  canonical dump (``6_final_dump.txt.gz``) builds of the same commits
+   ``6_final.sha256``             checksum of the final database's         equal in pass-21 and pass-22, two
+                                  canonical dump (``6_final_dump.txt.gz``) clean builds of commit aee847a
    ============================== ======================================== ========================================
 
 The timing models hold the block as timed from its ``clk`` pin with an
 ideal edge there, without derates, clock uncertainty or input drivers,
 so the chip's own clock driver and margins apply on top. At SS the
 sign-off settings (5% derates and a BUFx4 on ``clk``) make the
-clock-to-output arcs 63 to 69 ps longer than the model's. The AXI arcs
-also count from ``clk``, since a model cannot name the block's inner
-``axi_clk``: the chip must time the AXI ports as two-cycle paths, with
-``axi_clk`` generated from the same ``axi_clk_en`` phase. Arcs through
-the memories rest on their typical-only views and are estimates.
+clock-to-output arcs 66 to 73 ps longer than the model's (pass-21). The
+AXI arcs also count from ``clk``, since a model cannot name the block's
+inner ``axi_clk``: the chip must time the AXI ports as two-cycle paths,
+with ``axi_clk`` generated from the same ``axi_clk_en`` phase. Arcs
+through the memories rest on their typical-only views and are estimates.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the
 same extraction under each corner's name, as sign-off times them. The
 hand-off SDC is for timing the block's netlist with its SPEF. It names
 one reference register for all three corners, where sign-off picks the
 one nearest the mean at each corner, so port slacks differ from
-sign-off's by up to 0.7 ps (pass-19). The clock gates should be read
+sign-off's by up to 2.2 ps (pass-21). The clock gates should be read
 without the condition ``(ENA) + (!ENA * SE)`` on their clock delay arcs,
 as sign-off and the views stage read them, because OpenSTA leaves every
 gated register unclocked where ``scan_en`` is held at 1 by case analysis.

@@ -63,6 +63,9 @@ Overflow is from the global route.
    pass-18     hand-off views      --        --        --        0         --    --         --          --       release_1_2_1.rst
    pass-19     sign-off            +0.055    0.000     +0.002    0         0     8,247      2,566       59.4     release_1_2_1.rst
    pass-20     sign-off            +0.055    0.000     +0.002    0         0     8,247      2,566       59.4     release_1_2_1.rst
+   pass-21     sign-off            +0.035    0.000     +0.004    0         0     8,049      2,474       56.6     release_1_2_2.rst
+   pass-22     hand-off views      --        --        --        0         --    --         --          --       release_1_2_2.rst
+   pass-23     sign-off            +0.035    0.000     +0.004    0         0     8,049      2,474       56.6     release_1_2_2.rst
    ==========  ==================  ========  ========  ========  ========  ====  =========  ==========  =======  ====================
 
 Before the clock tree, slack is read at SS on placement parasitics with
@@ -90,20 +93,23 @@ its repair before it was stopped, and split-2's, bal-1's and bal-2's skew the ow
 clock report's on their extracted databases. eco-5's figures are its
 sign-off run's, on a database whose spare flops had open clock pins.
 
-``signoff.csv`` holds the figures of pass-19 (release 1.2.1), as the
+``signoff.csv`` holds the figures of pass-23 (release 1.2.2), as the
 sign-off command's ``--record`` option writes them. pass-15's and
 pass-16's worst hold is +0.17 ps (in shift at FF), shown as +0.000.
 pass-18 was stopped in its views stage, once its final database had
 given pass-17's checksum, so that its build could go on as pass-20.
 pass-19 and pass-20
 continued pass-17's and pass-18's builds at a later commit (release
-record, section 1).
+record, section 1). pass-22 was stopped in its views stage once its
+final database had given pass-21's checksum, and pass-23 reran sign-off
+and the checks in pass-21's build at a later commit, with no flow stage
+run again.
 
 ``hold_classes_pass5.txt``, ``hold_classes_pass7.txt``,
 ``hold_classes_pass10.txt``, ``hold_classes_eco5.txt``,
-``hold_classes_pass13.txt``, ``hold_classes_pass15.txt`` and
-``hold_classes_pass19.txt`` sort those
+``hold_classes_pass13.txt``, ``hold_classes_pass15.txt``,
+``hold_classes_pass19.txt`` and ``hold_classes_pass21.txt`` sort those
 runs' hold cells by the paths they serve and time each class at SS, TT
 and FF (``make hold-classes``). pass-15's table also gives the hold
 trim's reading of each port still over-repaired (its section 6), as
-does pass-19's.
+do pass-19's and pass-21's.
