@@ -1,5 +1,5 @@
 =====================================================================
-Runs pass-21 and pass-22: INIT quiet spell and the NAK rule
+Runs pass-21 to pass-23: INIT quiet spell and the NAK rule
 =====================================================================
 
 1. What was run
@@ -173,8 +173,8 @@ still within its target. The input-port count of the hold table fell.
 6. What failed or was not checked
 =================================
 
-* The new quiet-spell test shows the report's duplicate drop on release
-  1.2.1 in three of its 14 rounds; the others fail on the unit going UP
+* The new quiet-spell test shows payloads dropped as duplicates on
+  release 1.2.1 in three of its 14 rounds; the others fail on the unit going UP
   before any intact flit of the new episode, on two init exchanges and
   on discarded flits.
 * The bound of the integration notes on the round trip (2F of at most

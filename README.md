@@ -156,15 +156,15 @@ notes with the hand-off views and the design review table are in
   release 1.2. The REPLAY_TIMER 1 case is the failing test of that
   repair. The second-restart test fails on release 1.2 at flights
   12, 24 and 40 but not at 10, and on release 1.2 it loses a flit
-  discarded at init rather than the duplicated one of the report.
+  discarded at init rather than a flit dropped as a duplicate.
 - The message model stands for the 64-cycle quiet bound and the 512-cycle
   guard with rules without time, and takes the bound to have run out
   whenever the far end's guard runs out with every flit lost. That holds
   for round trips within the integration notes' bound (2F of at most 428
   cycles), which no simulation reached beyond flights of 40 cycles each
   way. The quiet rule's test (run resets) fails on release 1.2.1's RTL
-  in all 14 rounds, but shows the report's duplicate drop only in three
-  of them. Neither protocol model ends a running
+  in all 14 rounds, but shows payloads dropped as duplicates only in
+  three of them. Neither protocol model ends a running
   replay on a rewind with nothing unacknowledged, as section 4.3 does,
   and the testbench's model of the far end does not follow every rule
   that the specification now writes down (a NAK kept through DOWN, a
