@@ -94,9 +94,8 @@ Icarus Verilog, KLayout, the ASAP7 kit under `$PDK_ROOT` and the
 OpenROAD flow platform under `$FLOW_HOME`. `make model` also needs the
 Debian package rumur. `build/` may be a link to a cache folder.
 
-`make ci` took 922 s on a clean clone of commit 2fc242e with an empty
-home folder (2 steps passed), its two steps running side by side, while
-two layout runs shared the machine.
+`make ci` took 736 s on a clean clone of commit dddcad1 with an empty
+home folder (2 steps passed), its two steps running side by side.
 
 | Command | Does |
 |---|---|
