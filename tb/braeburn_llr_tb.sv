@@ -3349,22 +3349,9 @@ module braeburn_llr_tb;
     wait_far_link(REF_UP, 200, $sformatf("flight %0d: far end up", delay));
   endtask
 
-  task automatic second_restart(input int delay);
-    logic [31:0] data;
-    int          accepts;
-    int          count;
-    int          held;
-    int          episodes;
-    int          to_far_lost;
-    int          to_dut_lost;
-    int          seen;
-    int          second;
-    int          start;
-    int          up_at;
-    int          undelivered;
-    string       what;
-
-    what = $sformatf("flight %0d", delay);
+  // The DUT and far end up at the given flight, with at least eight far
+  // end flits held in the DUT's receive buffer by a stalled switch
+  task automatic hold_far_flits(input int delay, output int accepts, output int count, output int held);
     restart_both(delay);
     dut_tx_mode = 1;
     far_tx_mode = 1;
@@ -3373,7 +3360,6 @@ module braeburn_llr_tb;
     far_tx_mode = 0;
     wait_cycles(100);
 
-    // flits held in the DUT's receive buffer
     dut_rx_stall <= 1'b1;
     wait_cycles(20);
     accepts = predicted_accepts;
@@ -3383,10 +3369,13 @@ module braeburn_llr_tb;
     far_tx_mode = 0;
     wait_cycles(100);
     held = predicted_accepts - accepts - (to_dut_board.count - count);
-    check(held >= 8 && seq_diff(dut_seq_next, dut_oldest_est) == 0,
-          $sformatf("%s: %0d flits in the DUT's receive buffer, nothing unacknowledged", what, held));
+  endtask
 
-    // first far end reset, answered with seen = 1
+  // A far end reset, until its seen = 1 has reached the DUT in INIT
+  task automatic restart_far_answered(output int episodes, output int to_far_lost, output int to_dut_lost,
+                                      output int seen);
+    int start;
+
     episodes    = dut_init_episodes;
     to_far_lost = to_far_board.lost;
     to_dut_lost = to_dut_board.lost;
@@ -3404,6 +3393,50 @@ module braeburn_llr_tb;
     while (rx_seen_inits == seen && now - start < 1500)
       tick();
     wait_cycles(20);
+  endtask
+
+  // One DUT init exchange for both far end resets, nothing lost, and only
+  // undelivered flits counted in INIT_DISCARDED
+  task automatic check_one_episode(input string what, input int episodes, input int to_far_lost,
+                                   input int to_dut_lost);
+    int undelivered;
+
+    check(dut_init_episodes == episodes + 1,
+          $sformatf("%s: one DUT init exchange for both far end resets (%0d seen)", what, dut_init_episodes - episodes));
+    check(to_far_board.lost == to_far_lost && to_dut_board.lost == to_dut_lost,
+          $sformatf("%s: nothing lost, %0d flits to the far end and %0d to the DUT", what,
+                    to_far_board.lost - to_far_lost, to_dut_board.lost - to_dut_lost));
+    undelivered = 0;
+    foreach (discard_ids[k])
+      if (!far_got.exists(discard_ids[k]))
+        undelivered++;
+    check(undelivered == discard_ids.size(),
+          $sformatf("%s: INIT_DISCARDED counts %0d flits, %0d of them never delivered", what,
+                    discard_ids.size(), undelivered));
+    expect_counter(A_INIT_DISCARDED, discard_expect, "INIT_DISCARDED");
+  endtask
+
+  task automatic second_restart(input int delay);
+    logic [31:0] data;
+    int          accepts;
+    int          count;
+    int          held;
+    int          episodes;
+    int          to_far_lost;
+    int          to_dut_lost;
+    int          seen;
+    int          second;
+    int          start;
+    int          up_at;
+    string       what;
+
+    what = $sformatf("flight %0d", delay);
+    hold_far_flits(delay, accepts, count, held);
+    check(held >= 8 && seq_diff(dut_seq_next, dut_oldest_est) == 0,
+          $sformatf("%s: %0d flits in the DUT's receive buffer, nothing unacknowledged", what, held));
+
+    // first far end reset, answered with seen = 1
+    restart_far_answered(episodes, to_far_lost, to_dut_lost, seen);
     reg_read(A_STATUS, data);
     check(rx_seen_inits > seen && data[1:0] == REF_INIT && predicted_accepts - accepts - (to_dut_board.count - count) >= 8,
           $sformatf("%s: far end's seen = 1 reached the DUT in INIT with flits in its buffer", what));
@@ -3430,19 +3463,7 @@ module braeburn_llr_tb;
     drain(3000);
     close_boards();
 
-    check(dut_init_episodes == episodes + 1,
-          $sformatf("%s: one DUT init exchange for both far end resets (%0d seen)", what, dut_init_episodes - episodes));
-    check(to_far_board.lost == to_far_lost && to_dut_board.lost == to_dut_lost,
-          $sformatf("%s: nothing lost, %0d flits to the far end and %0d to the DUT", what,
-                    to_far_board.lost - to_far_lost, to_dut_board.lost - to_dut_lost));
-    undelivered = 0;
-    foreach (discard_ids[k])
-      if (!far_got.exists(discard_ids[k]))
-        undelivered++;
-    check(undelivered == discard_ids.size(),
-          $sformatf("%s: INIT_DISCARDED counts %0d flits, %0d of them never delivered", what,
-                    discard_ids.size(), undelivered));
-    expect_counter(A_INIT_DISCARDED, discard_expect, "INIT_DISCARDED");
+    check_one_episode(what, episodes, to_far_lost, to_dut_lost);
   endtask
 
   task automatic test_second_restart();
@@ -3470,54 +3491,19 @@ module braeburn_llr_tb;
     int          to_dut_lost;
     int          seen;
     int          second;
-    int          start;
     int          far_up;
     int          clean_at;
     int          heard_at;
-    int          undelivered;
     string       what;
 
     what = $sformatf("flight %0d, credits at %0d, far end's flits damaged", delay, return_at);
     if (lose_whole)
       what = $sformatf("flight %0d, credits at %0d, far end's flits lost", delay, return_at);
-    restart_both(delay);
-    dut_tx_mode = 1;
-    far_tx_mode = 1;
-    wait_cycles(300);
-    dut_tx_mode = 0;
-    far_tx_mode = 0;
-    wait_cycles(100);
-
-    // flits held in the DUT's receive buffer
-    dut_rx_stall <= 1'b1;
-    wait_cycles(20);
-    accepts = predicted_accepts;
-    count   = to_dut_board.count;
-    far_tx_mode = 1;
-    wait_cycles(60);
-    far_tx_mode = 0;
-    wait_cycles(100);
-    held = predicted_accepts - accepts - (to_dut_board.count - count);
+    hold_far_flits(delay, accepts, count, held);
     check(held >= 8, $sformatf("%s: %0d flits in the DUT's receive buffer", what, held));
 
     // first far end reset, answered with seen = 1
-    episodes    = dut_init_episodes;
-    to_far_lost = to_far_board.lost;
-    to_dut_lost = to_dut_board.lost;
-    discard_ids.delete();
-    seen = rx_seen_inits;
-    far_rst_n <= 1'b0;
-    if (sw_far_next > to_dut_board.loss_upto)
-      to_dut_board.loss_upto = sw_far_next;
-    wait_cycles(12);
-    far_rst_n <= 1'b1;
-    start = now;
-    while (!dut_in_init && now - start < 200)
-      tick();
-    dut_tx_mode = 1;
-    while (rx_seen_inits == seen && now - start < 1500)
-      tick();
-    wait_cycles(20);
+    restart_far_answered(episodes, to_far_lost, to_dut_lost, seen);
     reg_read(A_STATUS, data);
     check(rx_seen_inits > seen && data[1:0] == REF_INIT,
           $sformatf("%s: far end's seen = 1 reached the DUT in INIT", what));
@@ -3566,19 +3552,7 @@ module braeburn_llr_tb;
     drain(3000);
     close_boards();
 
-    check(dut_init_episodes == episodes + 1,
-          $sformatf("%s: one DUT init exchange for both far end resets (%0d seen)", what, dut_init_episodes - episodes));
-    check(to_far_board.lost == to_far_lost && to_dut_board.lost == to_dut_lost,
-          $sformatf("%s: nothing lost, %0d flits to the far end and %0d to the DUT", what,
-                    to_far_board.lost - to_far_lost, to_dut_board.lost - to_dut_lost));
-    undelivered = 0;
-    foreach (discard_ids[k])
-      if (!far_got.exists(discard_ids[k]))
-        undelivered++;
-    check(undelivered == discard_ids.size(),
-          $sformatf("%s: INIT_DISCARDED counts %0d flits, %0d of them never delivered", what,
-                    discard_ids.size(), undelivered));
-    expect_counter(A_INIT_DISCARDED, discard_expect, "INIT_DISCARDED");
+    check_one_episode(what, episodes, to_far_lost, to_dut_lost);
   endtask
 
   // At a flight of 10 the credits return in each word cycle of the DUT's
